@@ -1,0 +1,615 @@
+Goshawk-PCE plan
+================
+
+Goshawk-PCE is the RAID parity cache engine of the SSD controller. It XORs host write data into the partial
+parity of open flash stripes (31 data chunks of 4 KB and one parity chunk each), keeps two hot contexts per
+parity bank on chip, spills the partial parity of colder stripes to DRAM and merges it back on refill. What
+is seen at the ports and registers is specified in the Goshawk-PCE interface. This document describes how
+the engine is built, laid out and clocked.
+
+The block is implemented flat as one level, module ``pce``, on the ASAP7 kit cut down to seven metal
+layers. Its parameter ``NUM_BANKS`` (B) is planned at 4 and may be set from 3 to 5 once trial synthesis
+gives the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - value
+   * - clocks
+     - ``clk`` 909 ps (1.1 GHz), ``ft_clk`` 1000 ps, ``ring_clk`` 5000 ps, mutually asynchronous
+   * - corners
+     - setup at SS (0.63 V, 100 C) with OCV, hold at SS and FF, power and IR at TT
+   * - uncertainty
+     - setup 3 % of the period, hold 8 ps
+   * - modes
+     - ``func``, and ``shift`` with every clock at 10 ns and ``scan_en`` high
+   * - size
+     - about 48,000 placed cells (estimate) and 11 SRAM macros at B = 4
+   * - layers
+     - signals on M2 to M7, nothing above M7, grid straps at most 30 % of any layer's tracks
+   * - static IR drop
+     - at most 3 % per rail
+   * - threshold voltage mix
+     - SLVT at most 35 % of cells, LVT free
+   * - throughput
+     - one beat per cycle on hits, at least 0.7 beats per cycle at B = 4 with every chunk missing
+
+Architecture
+------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - unit
+     - contents
+     - placement
+   * - ``pce_ingress``
+     - edge register and skid buffer, burst length check, in-burst flag, three-stage lookup delay line
+     - west
+   * - ``pce_directory``
+     - 32 tags of 16 bits and entry state in flops, 32-way compare, directory macro (31-bit bitmap and
+       15-bit sequence number per entry), LRU order of the hot contexts, pre-chosen victim, swap order
+     - west of centre
+   * - ``pce_hazard``
+     - 16-entry tracker of spills, refills and merges in flight, keyed by directory entry
+     - centre
+   * - ``pce_bank`` (B copies)
+     - bank scheduler, read-XOR-write pipeline with same-row forwarding, two 256x128 macros
+     - bank row
+   * - ``pce_spill``
+     - AW and W generation, 64x256 write staging buffer used only on a stall, B tracking, AXI write edge
+     - south, west of centre
+   * - ``pce_refill``
+     - AR generation, 64x256 read staging buffer used only on a stall, merge issue to the banks, AXI read
+       edge
+     - south, east of centre
+   * - ``pce_drain``
+     - per-stream next drain sequence, read-out order, drain edge register
+     - east
+   * - ``pce_ring_node``
+     - ring protocol on ``ring_clk``, handshake crossing, register file on ``clk``
+     - spine, below the ring pins
+   * - ``pce_feedthrough``
+     - 272-bit register stage on ``ft_clk`` with its own reset
+     - spine, between its north and south pins
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``pce_sram_256x128``,
+``pce_sram_64x256``, ``pce_sram_32x46``, ``pce_clock_gate``, ``pce_sync`` and ``pce_reset_sync``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 16 16
+
+   * - use
+     - macro
+     - count at B = 4
+     - size (um)
+     - area (um2)
+   * - parity banks, a pair per bank
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 1404.5
+   * - spill and refill staging
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - 1556.1
+   * - directory bitmap and sequence
+     - ``fakeram_32x46``
+     - 1
+     - 6.08 x 11.2
+     - 68.1
+
+Every macro is single-port, with one read or one write per cycle, and has only a typical timing view
+(218 ps clock to output, 50 ps setup and hold). Timing adds a 10 % derate to these views, and every figure
+that rests on them is an estimate. The macros obstruct M1 to M4 and have their pins and supply stripes on
+M4, with the signal pins along the west edge in R0.
+
+Parity layout
+~~~~~~~~~~~~~
+
+Each bank holds 256 rows of 256 bits. Beat i (0 to 127) of context c is numbered a = 128 c + i and is
+stored in bank a mod B at row a div B. This packs exactly 2B contexts into the banks at B = 3, 4 and 5. At
+B = 4 it reduces to bank i mod 4 and row 32 c + i div 4. A hit stream therefore visits the banks in turn,
+one beat per bank every B cycles. Each directory entry e owns the DRAM slot at ``DRAM_BASE`` + 4096 e.
+
+Fill frontier
+~~~~~~~~~~~~~
+
+A context that is taken for a new stripe keeps a frontier, starting at beat 0. The ingress and the refill
+of the stripe both walk the beats in order. The access at the frontier is the first to its row. It is a
+swap when the context had a victim (the old row is read out to the spill path and the beat is written as
+it is), or a plain write when the context was free, and it advances the frontier. A beat below the frontier
+is a read-XOR-write, and a beat above it waits. After an early ``ing_last`` the engine completes the
+frontier with zero data, so that a victim always leaves whole and no stale row survives in a free context.
+
+Swap reads issue in beat order within a context. Contexts that have a victim advance their frontiers one
+at a time, by a swap token passed in the order in which the contexts were taken, so that the single spill
+path never mixes two victims. Each victim's rows reach the AXI write data in beat order, and a drain
+refill's reads are issued ahead of the refill reads of contexts taken after it.
+
+Directory and victim choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tags are compared in flops in cycle 1, and the bitmap and sequence number are read from the directory
+macro in cycle 2. The decision in cycle 3 accepts or rejects the chunk and chooses the context. A miss
+takes a free context, or else the pre-chosen victim. The victim is the least recently written hot context
+with no accumulation, refill, merge or drain in flight. It is chosen a cycle ahead and rechecked when it is
+taken, against drain starts and hits in the same and the previous cycle. A drain start or a hit wins, and
+the miss then takes the next candidate or waits. A drain refill takes the victim ahead of new stripes.
+
+Each context counts its accumulations in flight, from the decision until the burst's last write has landed
+or the burst is dropped. A stripe closes when its bitmap is full, no refill or merge is pending and the
+count is zero. A context leaves the victim choice when its drain starts.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+The macro samples the address at edge n, the read data is registered at edge n+1, and the XOR result is
+written at edge n+2. A read-XOR-write therefore takes two of the bank's slots. When an operation reads a
+row whose write has not landed, the XOR output register of the earlier operation is forwarded to the XOR
+input of the later one. This loop is fixed at one cycle, and its select is computed a cycle early from
+registered row addresses. Each bank's schedule alternates merge and ingress operations when both wait.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - cycle
+     - stage
+     - what limits it
+   * - 0
+     - ingress register
+     - input budget, 518 ps inside the block
+   * - 1
+     - tag compare and entry index
+     - 32 compares of 16 bits and a 32-to-5 encoder
+   * - 2
+     - directory macro read
+     - 240 ps clock to output with derate
+   * - 3
+     - decision and context choice
+     - victim recheck, frontier and swap token
+   * - 4
+     - spine to the bank queue
+     - about 200 um of wire from the west edge to the east bank
+   * - 5
+     - bank read
+     - 55 ps macro setup with derate
+   * - 6
+     - read data register and XOR
+     - 240 ps clock to output with derate, forwarding select
+   * - 7
+     - parity write
+     - 55 ps write data setup with derate
+
+A beat that meets no bank conflict is written seven cycles after its ingress register, inside the limit
+of eight.
+
+Throughput
+~~~~~~~~~~
+
+On hits each bank receives one beat every B cycles and spends two accesses on it, so 1 - 2/B of its slots
+remain for drain reads (half at B = 4, a third at B = 3). A drain at one beat per cycle needs 1/B of each
+bank, which still fits at B = 3 with no scheduling loss. The hit workload interleaves at most 2B - 2
+streams, so that the next stripe of a stream always finds a free context while the previous one drains.
+
+With 32 streams interleaved at 4 KB every chunk misses and costs 128 swaps and 128 merges, 512 bank
+accesses in all. The banks then bound the rate at B/4 beats per cycle, and the target of 0.7 B/4 leaves
+30 % for scheduling losses. DRAM carries 128 beats each way per chunk, 0.7 beats per cycle on each channel
+at the target against one beat per cycle (35.2 GB/s) available.
+
+A single-port staging macro that holds data costs a write and a read per beat and passes at most half a
+beat per cycle. Three rules keep the staging macros out of the steady flow. A beat is written to a staging
+macro only when its consumer stalls, and the bypass resumes only after the macro has emptied. The
+alternation of merge and ingress operations in each bank lets refill data at the target rate pass without
+waiting. A two-beat flop skid at each AXI data port absorbs a single-cycle stall. Refill reads are issued
+ahead of need up to the hazard tracker's 16 entries, with ``axi_rready`` low when the read staging macro
+is full. At 0.7 beats per cycle a DRAM latency of 100 cycles needs only 70 beats in flight, so one refill
+issued ahead covers it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 18 18
+
+   * - clock
+     - period
+     - logic
+     - resets
+     - scan chains
+   * - ``clk``
+     - 909 ps
+     - ingress, directory, hazard tracker, banks, spill, refill, drain, register file
+     - ``rst_n``, ``link_rst_n``
+     - 0 to 23
+   * - ``ft_clk``
+     - 1000 ps
+     - feed-through register stage
+     - ``ft_rst_n``
+     - 24
+   * - ``ring_clk``
+     - 5000 ps
+     - ring side of the ring node
+     - ``ring_rst_n``
+     - 25
+
+The only data crossing is the register access between the ring node and the register file. It uses a
+four-phase request and acknowledge with two-flop synchronizers, and the address and data are held stable
+while the request is high. The feed-through never meets the other clocks.
+
+Each reset is synchronized by ``pce_reset_sync`` in its own domain, and every flop has a synchronous reset
+because the ASAP7 scan flop has no asynchronous reset pin. The clock gate wrapper ORs the synchronized
+reset into its enable, so a gated register group still receives clocks and clears in reset. The ``clk``
+domain has two synchronized resets. The link reset clears the AXI edge with its owed counts, the ingress
+in-burst flag and the drain edge's chunk position. The core reset, for everything else, is the OR of the
+synchronized ``rst_n``, the link reset, and the condition that the AXI edge still owes transfers or a cut
+drain chunk is unfinished. In ``test_mode`` each synchronizer passes its reset pin straight through.
+
+Reset inputs and the crossing are constrained with ``set_max_delay`` of one destination period and
+``set_false_path -hold``. The ready inputs ``drn_ready``, ``axi_awready``, ``axi_wready`` and
+``axi_arready`` drive the load enables of their edge output registers directly, because a registered ready
+would lose or repeat a beat. These paths are timed like any other input path, with their own budget below.
+
+Test
+~~~~
+
+Every flop is scanned, and clock gates are the wrapper's ICGx1 on every register group with an enable, with
+SE on ``scan_en``. No chain mixes clocks, so no lockup latches are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 23
+     - ``clk``
+     - at most 600 flops each, so up to 14,400 core flops, balanced by the flow
+   * - 24
+     - ``ft_clk``
+     - 272 register flops and the reset synchronizer
+   * - 25
+     - ``ring_clk``
+     - the ring side of the ring node and its synchronizers
+
+At the 100 MHz shift clock a 600-flop chain loads in 6 us. If synthesis gives more than 14,400 core flops,
+the chain count is revised here.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:3 rectangle sized for 47 % utilization, macros included. With W the width, the core area
+is W x 0.75 W = A / 0.47, where A is the cell area plus the macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - first estimate
+     - from trial synthesis
+   * - macro area at B = 4
+     - 14,416 um2
+     - 14,416 um2
+   * - cell area
+     - 7,584 um2
+     - pending
+   * - A
+     - 22,000 um2
+     - pending
+   * - core area A / 0.47
+     - 46,809 um2
+     - pending
+   * - core W x H
+     - 249.8 x 187.4 um
+     - pending
+
+The first estimate rounds to 250 x 188 um. The floorplan script applies the same formula to the
+synthesized area, rounds the height to whole rows of 0.27 um, and adds a margin of 40 sites (2.16 um) at
+each side and 6 rows (1.62 um) at top and bottom, which keeps the die at 4:3. The outline is fixed at RTL
+freeze from the trial's cell area.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The bank row stands along the north edge, banks 0 to B-1 from west to east. Each bank is a pair of
+256x128 macros, the west one mirrored (MY) and the east one in R0, so both have their pins toward a
+channel of about 18 um between them that holds the bank pipeline. A bank is then 2 x 16.72 + 18 = 51.44 um
+wide and 84 um tall, and the row is 205.8 um at B = 4 and 257.2 um at B = 5. The row is centred, and the
+floorplan script stops if the row and a 2 um halo at each end are wider than the core. The macro clock
+pins lie at the north end of each channel.
+
+Below the banks a horizontal spine about 40 um tall carries the shared buses. The south region, 63 um tall
+at B = 4, holds the two staging macros flush with the south edge 5 um either side of the feed-through
+column, spill to the west (MY) and refill to the east (R0), so that both have their pins toward the column.
+The directory macro stands 15 um west of the spill macro with the lookup logic around it, the hazard
+tracker is in the centre and the drain logic is to the east. The height adds up as 84 um of banks,
+40 um of spine and 46.8 um of staging macro, 170.8 um against 187.4 um.
+
+Spine
+~~~~~
+
+The spine carries the ingress bus, the refill bus and the read-out bus, 768 wires, and about 100 control
+wires to the bank queues, on the horizontal layers M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - pitch
+     - tracks in 40 um
+     - for signals
+   * - M4
+     - 48 nm
+     - 833
+     - 833, the grid has no M4 straps
+   * - M6
+     - 64 nm
+     - 625
+     - 437 with straps at the 30 % cap
+   * - total
+     -
+     - 1458
+     - 1270
+
+The buses take about 870 of 1270 tracks, 69 %, which leaves room for local routing of the ring node and the
+feed-through stage in the spine. The feed-through crosses the bank row, the spine and the south region on
+the vertical layers over the macros, which obstruct only M1 to M4. Its input and output pins share x positions
+at a pitch of 0.288 um (six M5 tracks), so the 272 bits form a straight column 78 um wide in the middle of
+the block, and the register stage sits on that column in the spine. Each bit then has about four free M5
+tracks between the straps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 48
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - west
+     - ingress
+     - 295
+     - on M4 and M6, along the spine
+   * - east
+     - drain
+     - 291
+     - on M4 and M6, along the spine
+   * - south
+     - AXI (682), feed-through out (272)
+     - 954
+     - feed-through in the middle on M5, AW, W and B to the west, AR and R to the east, on M5 and M7
+   * - north
+     - ring (130), feed-through in (272), scan and test (54), clocks and resets (7)
+     - 463
+     - over the bank row, feed-through in the middle on M5, ring to the east, the rest to the west
+
+The ingress and drain pins stay below the bank row. On the south edge the 358 write channel pins have the
+86 um west of the feed-through column and the 324 read channel pins the 86 um east of it, where two
+layers at a spacing of two tracks need about 40 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets outside the block are the specification's. What remains inside is the period less the outside
+budget and the setup uncertainty, and it must hold the pin buffer, the wire to the edge register and its
+setup, or the clock to output and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - interface
+     - period
+     - outside
+     - inside
+     - notes
+   * - ingress
+     - 909 ps
+     - 364 ps (40 %)
+     - 518 ps
+     -
+   * - drain
+     - 909 ps
+     - 409 ps (45 %)
+     - 473 ps
+     - ``drn_ready`` to about 290 load enables
+   * - AXI
+     - 909 ps
+     - 500 ps (55 %)
+     - 382 ps
+     - ``axi_wready`` to about 290 load enables
+   * - feed-through
+     - 1000 ps
+     - 450 ps in, 450 ps out
+     - 520 ps
+     -
+   * - ring
+     - 5000 ps
+     - 2500 ps
+     - 2350 ps
+     -
+   * - scan
+     - 10 ns
+     - 50 %
+     - 4.7 ns
+     -
+
+Port drivers are ``BUFx2_ASAP7_75t_R`` with 10 fF loads. The ready-to-enable paths are the tightest, so
+their edge registers are placed next to their pins.
+
+Layers and power
+----------------
+
+Layer stack
+~~~~~~~~~~~
+
+The kit set-up step derives the seven-layer technology LEF, RC set-up and GDS layer map from the installed
+kit into the build directory, removing M8, M9 and the vias above M7. The kit's DRC and LVS decks apply
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - layer
+     - direction
+     - pitch
+     - use
+   * - M1
+     - vertical
+     - 36 nm
+     - cell pins and rails
+   * - M2
+     - horizontal
+     - 36 nm
+     - rails and signals
+   * - M3
+     - vertical
+     - 36 nm
+     - signals
+   * - M4
+     - horizontal
+     - 48 nm
+     - signals, spine, macro pins and supply stripes
+   * - M5
+     - vertical
+     - 48 nm
+     - signals, feed-through, straps over macros
+   * - M6
+     - horizontal
+     - 64 nm
+     - signals, spine, straps
+   * - M7
+     - vertical
+     - 64 nm
+     - signals, feed-through, straps, feed points
+
+Power grid
+~~~~~~~~~~
+
+Power arrives at bump feed points on M7 at a 40 um pitch, VDD and VSS alternating, over the whole block
+including the macros, which gives about 30 points at B = 4. The grid uses M1 and M2 rails along the cell
+rows and M5, M6 and M7 straps everywhere. Over each macro the M5 straps reach its M4 supply stripes and are
+tied to every M6 strap that they cross. The straps are sized to about 28 % of each layer's tracks (14 % per
+rail), close to the 30 % cap, and the M7 straps are pitched so that a pair lies under every column of feed
+points.
+
+A 256x128 macro at full access rate draws 4 mW, about 5.7 mA at 0.7 V. Fed by M5 alone from one end over its
+84 um height it would drop about 44 mV against a budget of 21 mV (3 % of 0.7 V). A mesh at about 15 % of
+tracks per rail drops about 2 % by hand estimate, which is why the straps stay near the cap. The static
+IR figure of record is the sign-off run with the feed points on M7, and the track-usage report gives the
+strap share. Both are pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - count
+     - each
+     - total
+   * - ``fakeram_256x128``
+     - 8
+     - 4 mW
+     - 32 mW
+   * - ``fakeram7_64x256``
+     - 2
+     - 3 mW
+     - 6 mW
+   * - ``fakeram_32x46``
+     - 1
+     - 0.5 mW
+     - 0.5 mW
+
+Logic power comes from the workload run's activity and is pending.
+
+Bank count
+----------
+
+The bank count sets the size more than anything else. The table is filled from trial synthesis at each
+bank count, and the figures marked pending have no run yet. The macro area and the bank row follow from the
+macro sizes, and the outline from the formula above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 14 14 18 18
+
+   * - B
+     - macros
+     - macro area (um2)
+     - cells
+     - cell area (um2)
+     - core W x H (um)
+     - bank row (um)
+   * - 3
+     - 9
+     - 11,607
+     - pending
+     - pending
+     - pending
+     - 154.3
+   * - 4
+     - 11
+     - 14,416
+     - pending
+     - pending
+     - pending
+     - 205.8
+   * - 5
+     - 13
+     - 17,225
+     - pending
+     - pending
+     - pending
+     - 257.2
+
+With the first estimate's cell area the core is about 233 x 175 um at B = 3 and 265 x 199 um at B = 5. At
+B = 5 the row leaves about 8 um of the width, and at B = 3 the south region is 51 um tall against the
+46.8 um staging macros. The spill throughput bound scales as B/4 (0.75, 1.0 and 1.25 beats per cycle,
+capped at one by the ingress).
+
+Flow
+----
+
+A make-driven Yosys and OpenROAD flow runs one Tcl script per stage, each reading the previous stage's
+checkpoint and writing its own: kit set-up, synthesis, floorplan, power grid, placement with scan insertion
+and stitching, clock tree, global route, detailed route, ECO, and finish (GDS, LEF abstract, Liberty,
+netlist, SPEF and SDC). Synthesis maps for delay with LVT cells and uses SLVT only where needed. The
+floorplan script finds macros by master name and places them from the rules above.
+
+Verification
+------------
+
+The interface specification and a transaction-level reference model come first. Two Murphi models cover
+the stripe protocol (ownership, spill, refill, merge and drain order at two stripes and two contexts) and
+the directory decision and one bank pipeline, cycle by cycle. The self-checking testbench is written from
+the interface specification by an engineer other than the RTL's author. It drives every interface with
+DRAM and drain back-pressure, checks every drained chunk and every DRAM slot against the reference model,
+and measures the throughput figures as the interface specification defines them. Separate scripts run a
+scan shift simulation through every chain and a four-state reset simulation in which no control output is
+unknown after reset.
