@@ -277,7 +277,7 @@ module pce_directory
   assign decision_accept = decision_done && !reject;
   assign decision_take = decision_accept && need_take;
   assign decision_drop = reject;
-  assign decision_context = hit_hot ? hit_context : take_context;
+  assign decision_context = (hit_live && hit_hot) ? hit_context : take_context;
   assign target_entry = need_entry ? free_entry : decision_entry;
   assign new_bitmap = (need_entry ? 31'd0 : header_bitmap) | (31'd1 << decision_chunk);
   assign entry_wait = decision_valid && !reject && need_entry && !entry_ok;
@@ -418,7 +418,6 @@ module pce_directory
       victim_choice_valid <= 1'b0;
       free_entry_valid <= 1'b0;
       drain_take_valid <= 1'b0;
-      offer_valid <= 1'b0;
       burst_end_valid <= '0;
       refill_end_valid <= '0;
       free_entries <= 6'd32;

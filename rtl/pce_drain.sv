@@ -61,14 +61,15 @@ module pce_drain
   logic [BANK_BITS-1:0] next_bank;
   logic [7:0]           next_row;
   logic [2:0]           in_flight;
-  logic [1:0]           fifo_count;
-  logic [255:0]         fifo_head;
-  logic [255:0]         fifo_tail;
-  logic                 fifo_head_error;
-  logic                 fifo_tail_error;
+  logic [2:0]           fifo_count;
+  logic [1:0]           fifo_write;
+  logic [1:0]           fifo_read;
+  logic [255:0]         fifo_data [4];
+  logic [3:0]           fifo_error;
   logic                 fifo_push;
   logic                 fifo_pop;
   logic [255:0]         fifo_push_data;
+  logic [3:0]           fifo_clk;
   logic                 room;
   logic                 zero_push;
   logic                 beat_done;
@@ -78,14 +79,10 @@ module pce_drain
   logic [6:0]           position;
   logic                 edge_load;
 
-  logic                 head_clk;
-  logic                 tail_clk;
   logic                 edge_clk;
-  logic                 head_load;
-  logic                 tail_load;
 
-  // two buffered beats cover the reads in flight
-  assign room = ({1'b0, fifo_count} + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'd2;
+  // four buffered beats cover the reads in flight at one beat per cycle
+  assign room = (fifo_count + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'd4;
   assign read_request = busy && !zero && room;
   assign zero_push = busy && zero && room && (in_flight == 3'd0);
   assign beat_done = read_granted || zero_push;
@@ -158,45 +155,42 @@ module pce_drain
   assign fifo_push = readout_valid || zero_push;
   assign fifo_push_data = readout_data & {256{!zero_push}};
   assign fifo_pop = edge_load && !reset;
-  assign head_load = (fifo_pop && fifo_count == 2'd2) || (fifo_push && (fifo_count == 2'd0 || (fifo_count == 2'd1 && fifo_pop)));
-  assign tail_load = fifo_push && ((fifo_count == 2'd1 && !fifo_pop) || (fifo_count == 2'd2 && fifo_pop));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_count <= '0;
+      fifo_write <= '0;
+      fifo_read <= '0;
     end else begin
-      fifo_count <= fifo_count + 2'(fifo_push) - 2'(fifo_pop);
-      if (head_load)
-        fifo_head_error <= (fifo_count == 2'd2) ? fifo_tail_error : error;
-      if (tail_load)
-        fifo_tail_error <= error;
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 2'd1;
+        fifo_error[fifo_write] <= error;
+      end
+      if (fifo_pop)
+        fifo_read <= fifo_read + 2'd1;
     end
   end
 
-  pce_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .reset     (1'b0),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  for (genvar k = 0; k < 4; k++) begin : g_fifo
+    pce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fifo_push && fifo_write == 2'(k)),
+      .reset     (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (fifo_clk[k])
+    );
 
-  pce_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (tail_load),
-    .reset     (1'b0),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
+    logic [255:0] data;
 
-  always_ff @(posedge head_clk)
-    fifo_head <= (fifo_count == 2'd2) ? fifo_tail : fifo_push_data;
+    always_ff @(posedge fifo_clk[k])
+      data <= fifo_push_data;
 
-  always_ff @(posedge tail_clk)
-    fifo_tail <= fifo_push_data;
+    assign fifo_data[k] = data;
+  end
 
   // drain edge, on the link reset: a chunk cut by a core reset is finished with zero beats flagged in error
-  assign edge_load = (!drn_valid || drn_ready) && (reset ? (position != 7'd0) : (fifo_count != 2'd0));
+  assign edge_load = (!drn_valid || drn_ready) && (reset ? (position != 7'd0) : (fifo_count != 3'd0));
 
   always_ff @(posedge clk) begin
     if (link_reset) begin
@@ -206,7 +200,7 @@ module pce_drain
       if (edge_load) begin
         drn_valid <= 1'b1;
         drn_last <= (position == 7'd127);
-        drn_err <= reset || fifo_head_error;
+        drn_err <= reset || fifo_error[fifo_read];
         position <= position + 7'd1;
         if (position == 7'd0) begin
           drn_stripe <= stripe;
@@ -227,7 +221,7 @@ module pce_drain
   );
 
   always_ff @(posedge edge_clk)
-    drn_data <= fifo_head & {256{!reset}};
+    drn_data <= fifo_data[fifo_read] & {256{!reset}};
 
   assign quiet = (position == 7'd0);
 

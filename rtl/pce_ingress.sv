@@ -118,6 +118,12 @@ module pce_ingress
   logic                    header_hit;
   logic [CONTEXT_BITS-1:0] burst_context;
   logic                    burst_drop;
+  logic                    decided;
+  logic [CONTEXT_BITS-1:0] decided_context;
+  logic                    decided_drop;
+  logic                    header_ready;
+  logic [CONTEXT_BITS-1:0] header_context;
+  logic                    header_drop;
   logic [BANK_BITS-1:0]    next_bank;
   logic [7:0]              next_row;
 
@@ -240,7 +246,10 @@ module pce_ingress
   assign header_in_line = (line1_valid && line1_first) || (line2_valid && line2_first) || (line3_valid && line3_first);
   assign head_fill = head_short && (head_beat != 7'd127) && !head_drop;
   assign head_room = !head_valid || (head_done && !head_fill);
-  assign line_shift = head_room && !(line3_valid && line3_first && !decision_done);
+  assign header_ready = decided || decision_done;
+  assign header_context = decided ? decided_context : decision_context;
+  assign header_drop = decided ? decided_drop : decision_drop;
+  assign line_shift = head_room && !(line3_valid && line3_first && !header_ready);
   assign edge_take = line_shift && edge_valid && !(edge_first && header_in_line);
   assign head_synthetic = head_valid && head_done && head_fill;
   assign head_load = head_synthetic || line_shift;
@@ -252,7 +261,12 @@ module pce_ingress
       line3_valid <= 1'b0;
       head_valid <= 1'b0;
       header_fresh <= 1'b0;
+      decided <= 1'b0;
     end else begin
+      if (line_shift)
+        decided <= 1'b0;
+      else if (decision_done)
+        decided <= 1'b1;
       header_fresh <= edge_take && edge_first;
       if (line_shift) begin
         line1_valid <= edge_take;
@@ -280,7 +294,15 @@ module pce_ingress
   end
 
   assign header_read = header_fresh && header_hit;
-  assign decision_valid = line3_valid && line3_first;
+  // a decision taken while the head is full is kept until the header moves
+  assign decision_valid = line3_valid && line3_first && !decided;
+
+  always_ff @(posedge clk) begin
+    if (decision_done) begin
+      decided_context <= decision_context;
+      decided_drop <= decision_drop;
+    end
+  end
   assign decision_stripe = header_stripe;
   assign decision_seq = header_seq;
   assign decision_chunk = header_chunk;
@@ -337,12 +359,12 @@ module pce_ingress
       head_short <= line3_short;
       head_poison <= line3_short || line3_long;
       if (line3_first) begin
-        head_context <= decision_context;
-        head_drop <= decision_drop;
-        burst_context <= decision_context;
-        burst_drop <= decision_drop;
-        head_bank <= BANK_BITS'(context_base_bank(NUM_BANKS, 4'(decision_context)));
-        head_row <= context_base_row(NUM_BANKS, 4'(decision_context));
+        head_context <= header_context;
+        head_drop <= header_drop;
+        burst_context <= header_context;
+        burst_drop <= header_drop;
+        head_bank <= BANK_BITS'(context_base_bank(NUM_BANKS, 4'(header_context)));
+        head_row <= context_base_row(NUM_BANKS, 4'(header_context));
       end else begin
         head_context <= burst_context;
         head_drop <= burst_drop;

@@ -66,11 +66,16 @@ module pce_refill
   logic [1:0]              edge_count_next;
   logic                    head_free;
   logic                    edge_to_head;
+  logic                    stage_to_head;
   logic                    head_load;
+  logic                    edge_full_last;
+  logic                    write_wanted;
+  logic                    read_wanted;
+  logic                    last_write;
   logic [6:0]              stage_count;
   logic [5:0]              stage_write_pointer;
   logic [5:0]              stage_read_pointer;
-  logic                    stage_pending;
+  logic                    stage_holding;
   logic                    stage_write;
   logic                    stage_read;
   logic [255:0]            stage_read_data;
@@ -142,14 +147,20 @@ module pce_refill
   assign refill_error_entry = r_entry;
 
   // edge skid, the staging buffer behind it and the merge head
+  // the staging macro is driven from registered state only, so the merge grant never reaches its enables;
+  // a read beat stays on the macro output until the head takes it
+  assign write_wanted = (edge_count != 2'd0) && (stage_count != 7'd64)
+                        && ((stage_count != 7'd0) || (edge_count == 2'd2 && edge_full_last));
+  assign read_wanted = (stage_count != 7'd0);
+  assign stage_write = !stage_holding && write_wanted && (!read_wanted || !last_write);
+  assign stage_read = !stage_holding && read_wanted && !stage_write;
+
   assign head_free = !head_valid || head_granted;
-  assign edge_to_head = (edge_count != 2'd0) && (stage_count == 7'd0) && !stage_pending && head_free;
-  assign stage_read = (stage_count != 7'd0) && !stage_pending && head_free;
-  assign stage_write = (edge_count != 2'd0) && !edge_to_head && !stage_read && (stage_count != 7'd64)
-                       && ((stage_count != 7'd0) || (edge_count == 2'd2));
+  assign stage_to_head = stage_holding && head_free;
+  assign edge_to_head = (edge_count != 2'd0) && (stage_count == 7'd0) && !stage_holding && !stage_write && head_free;
   assign edge_pop = edge_to_head || stage_write;
   assign edge_count_next = edge_count + 2'(r_push) - 2'(edge_pop);
-  assign head_load = edge_to_head || stage_pending;
+  assign head_load = edge_to_head || stage_to_head;
   assign merge_take = head_load && (head_beat == 7'd127);
 
   pce_sram_64x256 u_stage (
@@ -167,7 +178,9 @@ module pce_refill
       stage_count <= '0;
       stage_write_pointer <= '0;
       stage_read_pointer <= '0;
-      stage_pending <= 1'b0;
+      stage_holding <= 1'b0;
+      edge_full_last <= 1'b0;
+      last_write <= 1'b0;
       head_valid <= 1'b0;
       head_beat <= 7'd127;
     end else begin
@@ -177,7 +190,13 @@ module pce_refill
         stage_write_pointer <= stage_write_pointer + 6'd1;
       if (stage_read)
         stage_read_pointer <= stage_read_pointer + 6'd1;
-      stage_pending <= stage_read;
+      if (stage_read)
+        stage_holding <= 1'b1;
+      else if (stage_to_head)
+        stage_holding <= 1'b0;
+      edge_full_last <= (edge_count == 2'd2);
+      if (stage_write || stage_read)
+        last_write <= stage_write;
       if (head_load) begin
         head_valid <= 1'b1;
         head_beat <= head_beat + 7'd1;
@@ -239,7 +258,7 @@ module pce_refill
   );
 
   always_ff @(posedge head_clk)
-    head_data <= stage_pending ? stage_read_data : edge_head;
+    head_data <= stage_holding ? stage_read_data : edge_head;
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin

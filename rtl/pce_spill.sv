@@ -142,7 +142,8 @@ module pce_spill (
   assign b_done = b_seen;
   assign b_error = (b_seen_response != 2'b00);
 
-  // staging buffer takes beats only when the flop skid is full or already behind it
+  // staging buffer takes beats only when the flop skid is full or already behind it; the credit of 64 swaps
+  // covers the case where arriving beats keep the single port busy writing while the skid runs dry
   assign stage_empty = (stage_count == 7'd0) && !stage_pending;
   assign readout_to_skid = readout_valid && stage_empty && (skid_count != 2'd2 || skid_pop);
   assign stage_write = readout_valid && !readout_to_skid;
@@ -167,7 +168,7 @@ module pce_spill (
       stage_write_pointer <= '0;
       stage_read_pointer <= '0;
       stage_pending <= 1'b0;
-      credit <= 7'd66;
+      credit <= 7'd64;
     end else begin
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
       stage_count <= stage_count + 7'(stage_write) - 7'(stage_read);
