@@ -1,6 +1,7 @@
 {
   "top": "pce",
   "files": [
+    "rtl/pce_pkg.sv",
     "rtl/pce_sync.sv",
     "rtl/pce_reset_sync.sv",
     "rtl/pce_clock_gate.sv",
@@ -20,30 +21,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ft_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ft_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "ft_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ft_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pce_tb",
-    "files": ["tb/pce_tb.sv"],
+    "files": [
+      "tb/pce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pce_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pce_func.sdc", "constraints/pce_shift.sdc"]},
-  "goal": {"figure": "bench_spill_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pce_func.sdc",
+      "constraints/pce_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spill_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
