@@ -7,8 +7,11 @@ const
 
 -- fixes, switched off one at a time by make mutant
   FIX_FORWARD: true;
-  FIX_RECHECK: true;
-  FIX_RECHECK_TAKE: true;
+  FIX_RECHECK_HIT: true;
+  FIX_RECHECK_DRAIN: true;
+  FIX_RECHECK_PREVIOUS_HIT: true;
+  FIX_RECHECK_PREVIOUS_DRAIN: true;
+  FIX_RECHECK_PREVIOUS_TAKE: true;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -133,14 +136,23 @@ begin
   if !isundefined(choice) | isundefined(victim) then
     return;
   end;
-  if FIX_RECHECK then
-    if (!isundefined(hit) & hit = victim) | (!isundefined(drain) & drain = victim)
-       | (!isundefined(prev_hit) & prev_hit = victim)
-       | (!isundefined(prev_drain) & prev_drain = victim) then
-      return;
-    end;
+
+  -- recheck, a hit or drain start wins and the take waits
+  if FIX_RECHECK_HIT & !isundefined(hit) & hit = victim then
+    return;
   end;
-  if FIX_RECHECK_TAKE & !isundefined(prev_take) & prev_take = victim then
+  if FIX_RECHECK_DRAIN & !isundefined(drain) & drain = victim then
+    return;
+  end;
+  if FIX_RECHECK_PREVIOUS_HIT & !isundefined(prev_hit) & prev_hit = victim then
+    return;
+  end;
+  if FIX_RECHECK_PREVIOUS_DRAIN & !isundefined(prev_drain) & prev_drain = victim then
+    return;
+  end;
+
+  -- the victim register was computed before the previous cycle's take landed in the tables
+  if FIX_RECHECK_PREVIOUS_TAKE & !isundefined(prev_take) & prev_take = victim then
     return;
   end;
   choice := victim;
@@ -159,19 +171,19 @@ startstate
 begin
   for r: row_t do
     macro[r] := 0;
-    shadow[r] := 0;
+    undefine shadow[r];
   end;
   undefine queue;
   queue_count := 0;
   clear_stage(read_stage);
   clear_stage(xor_stage);
-  xor_out := 0;
+  undefine xor_out;
   for c: context_t do
     undefine owner[c];
     count[c] := 0;
     draining[c] := false;
   end;
-  last_written := 0;
+  undefine last_written;
   undefine victim;
   undefine prev_hit;
   undefine prev_drain;
@@ -207,7 +219,6 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
       next_victim: context_t;
       result: bit_t;
       xor_in: bit_t;
-      other: context_t;
       landed: boolean;
       written_row: row_t;
   begin
@@ -219,10 +230,12 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
     undefine written_row;
 
     -- victim for the next cycle, from this cycle's registered state
-    other := 1 - last_written;
-    if eligible(other) then
-      next_victim := other;
-    elsif eligible(last_written) then
+    for c: context_t do
+      if eligible(c) & (isundefined(last_written) | c != last_written) then
+        next_victim := c;
+      end;
+    end;
+    if isundefined(next_victim) & !isundefined(last_written) & eligible(last_written) then
       next_victim := last_written;
     end;
 
@@ -293,6 +306,7 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
     end;
     if xor_stage.valid & xor_stage.op.kind = READOUT then
       undefine owner[xor_stage.op.row];
+      undefine shadow[xor_stage.op.row];
       draining[xor_stage.op.row] := false;
     end;
 
@@ -315,6 +329,9 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
     if issue & queue_count > 0 & !(reads(queue[0].kind) & landed) then
       read_stage.valid := true;
       read_stage.op := queue[0];
+      if isundefined(owner[read_stage.op.row]) | owner[read_stage.op.row] != read_stage.op.stripe then
+        error "bank access for a stripe that does not own the row";
+      end;
       if read_stage.op.kind = RXW then
         read_stage.op.expect := shadow[read_stage.op.row];
       end;
@@ -327,9 +344,6 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
         shadow[read_stage.op.row] := shadow[read_stage.op.row] ^ read_stage.op.data;
       case SWAP, WRITE:
         shadow[read_stage.op.row] := read_stage.op.data;
-      end;
-      if isundefined(owner[read_stage.op.row]) | owner[read_stage.op.row] != read_stage.op.stripe then
-        error "bank access for a stripe that does not own the row";
       end;
       for i: queue_index_t do
         if i + 1 < queue_count then
@@ -345,11 +359,17 @@ ruleset ingress: ingress_t; hit_context: context_t; new_stripe: stripe_t; data: 
     register(prev_hit, now_hit);
     register(prev_drain, now_drain);
     register(prev_take, now_take);
-    prev_refill := drain = DRAIN_REFILL;
+    prev_refill := drain = DRAIN_REFILL & !isundefined(now_take);
     for s: stripe_t do
       if !on_chip(s) then
         undefine parity[s];
       end;
+    end;
+    if exists c: context_t do isundefined(owner[c]) end then
+      undefine last_written;
+    end;
+    if !xor_stage.valid | !xor_stage.select then
+      undefine xor_out;
     end;
   end;
 end;

@@ -18,6 +18,7 @@ const
   FIX_FRONTIER: true;
   FIX_CLOSE_COUNT: true;
   FIX_DRAIN_LEAVES_VICTIM: true;
+  FIX_VICTIM_REFILL: true;
   FIX_ZERO_FILL: true;
   FIX_ENTRY_WAIT: true;
   FIX_ABORT: true;
@@ -155,7 +156,10 @@ begin
     return false;
   end;
   s := context[c].owner;
-  if context[c].inflight != 0 | stripe[s].refill != NO_REFILL then
+  if context[c].inflight != 0 then
+    return false;
+  end;
+  if stripe[s].refill != NO_REFILL & FIX_VICTIM_REFILL then
     return false;
   end;
   if context[c].draining & FIX_DRAIN_LEAVES_VICTIM then
@@ -258,6 +262,11 @@ begin
   end;
   if aw_queue[0] != e | w_beat != b then
     error "W beats out of order or interleaved";
+  end;
+  for i: queue_index_t do
+    if i < r_count & r_queue[i] = v then
+      error "slot written while a read of it is owed";
+    end;
   end;
   slot[e][b] := value;
   if b = BEATS - 1 then
@@ -375,6 +384,7 @@ begin
     end;
   end;
   stripe[s].phase := final;
+  stripe[s].accepted := 0;
   stripe[s].closed := false;
   stripe[s].abandoned := false;
   stripe[s].aborted := false;
@@ -623,10 +633,12 @@ ruleset e: entry_t do
   end;
 end;
 
--- AXI AR, issued in take order once the slot's spill has its B
+-- AXI AR, once the slot's spill has its B
+-- a refill may pass earlier ones, but never a drain refill taken before it (a closed stripe in the queue)
 ruleset i: queue_index_t do
   rule "axi ar"
-    core = RUNNING & i < ar_count & (i = 0 | !FIX_AR_ORDER)
+    core = RUNNING & i < ar_count
+    & (!FIX_AR_ORDER | forall j: queue_index_t do j < i -> !stripe[ar_queue[j]].closed end)
     & stripe[ar_queue[i]].dram = SPILLED
   ==>
   var s: stripe_t;
@@ -671,6 +683,9 @@ begin
     r_pop();
     stripe[s].refill := NO_REFILL;
     stripe[s].dram := NO_COPY;
+    for k: beat_t do
+      slot[stripe[s].entry][k] := STALE;
+    end;
     try_close(s);
   else
     r_beat := b + 1;
