@@ -640,8 +640,10 @@ Directory full
 
 When a new stripe finds no free entry, ``ing_ready`` stays low and ``STATUS[8]`` is set until an entry is
 freed by a drain or an abort. Beats of the burst already accepted are kept, and the burst then continues.
-The write path should open a new stripe only when ``STATUS[5:0]`` shows a free entry. It must not rely on
-a held burst being passed by later bursts, because a held burst stops the ingress.
+The write path should open a new stripe only when ``STATUS[5:0]`` shows a free entry, and must open the
+stripes of one stream in sequence order. It must not rely on a held burst being passed by later bursts,
+because a held burst stops the ingress. A stream that opens a later stripe ahead of its due one can take
+the last entry that the due stripe needs, and then the stream never drains.
 
 Abort
 ~~~~~
@@ -652,7 +654,8 @@ stripe then drains out of turn with ``drn_err`` high on every beat, ``ERR_FLAGS[
 is freed. The drained data is not specified. If the stripe's sequence number equals ``DRAIN_SEQ`` of its
 stream, ``DRAIN_SEQ`` increments, so the stream goes on with the next stripe. A chunk of the aborted stripe
 whose first beat is accepted after the write's response left the node is rejected until the entry is freed.
-A stream whose due stripe was never opened is moved on by writing its ``DRAIN_SEQ``.
+A stream whose due stripe was never opened, or was aborted before it was due, is moved on by writing its
+``DRAIN_SEQ`` past that sequence number.
 
 Summary
 ~~~~~~~

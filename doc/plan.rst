@@ -145,8 +145,9 @@ Tags are compared in flops in cycle 1, and the bitmap and sequence number are re
 macro in cycle 2. The decision in cycle 3 accepts or rejects the chunk and chooses the context. A miss
 takes a free context, or else the pre-chosen victim. The victim is the least recently written hot context
 with no accumulation, refill, merge or drain in flight. It is chosen a cycle ahead and rechecked when it is
-taken, against drain starts and hits in the same and the previous cycle. A drain start or a hit wins, and
-the miss then takes the next candidate or waits. A drain refill takes the victim ahead of new stripes.
+taken, against drain starts, hits and takes in the same and the previous cycle. A drain start or a hit
+wins, and the miss then takes the next candidate or waits. The take in the previous cycle matters because a
+drain refill that takes the victim in cycle t leaves the same pre-chosen victim visible to a miss in t + 1. A drain refill takes the victim ahead of new stripes.
 
 Each context counts its accumulations in flight, from the decision until the burst's last write has landed
 or the burst is dropped. A stripe closes when its bitmap is full, no refill or merge is pending and the
@@ -313,16 +314,16 @@ is W x 0.75 W = A / 0.47, where A is the cell area plus the macro area.
      - 14,416 um2
    * - cell area
      - 7,584 um2
-     - pending
+     - 6,815 um2
    * - A
      - 22,000 um2
-     - pending
+     - 21,231 um2
    * - core area A / 0.47
      - 46,809 um2
-     - pending
+     - 45,172 um2
    * - core W x H
      - 249.8 x 187.4 um
-     - pending
+     - 245.5 x 184.1 um
 
 The first estimate rounds to 250 x 188 um. The floorplan script applies the same formula to the
 synthesized area, rounds the height to whole rows of 0.27 um, and adds a margin of 40 sites (2.16 um) at
@@ -551,9 +552,10 @@ Logic power comes from the workload run's activity and is pending.
 Bank count
 ----------
 
-The bank count sets the size more than anything else. The table is filled from trial synthesis at each
-bank count, and the figures marked pending have no run yet. The macro area and the bank row follow from the
-macro sizes, and the outline from the formula above.
+The bank count sets the size more than anything else. The table gives the trial synthesis at each bank
+count (``make synth NUM_BANKS=B``, cells counted by Yosys after mapping, before scan and placement
+buffering). The macro area and the bank row follow from the macro sizes, and the outline from the formula
+above.
 
 .. list-table::
    :header-rows: 1
@@ -569,28 +571,30 @@ macro sizes, and the outline from the formula above.
    * - 3
      - 9
      - 11,607
-     - pending
-     - pending
-     - pending
+     - 47,727
+     - 6,344
+     - 225.7 x 169.3
      - 154.3
    * - 4
      - 11
      - 14,416
-     - pending
-     - pending
-     - pending
+     - 51,197
+     - 6,815
+     - 245.5 x 184.1
      - 205.8
    * - 5
      - 13
      - 17,225
-     - pending
-     - pending
-     - pending
+     - 54,754
+     - 7,310
+     - 263.9 x 197.9
      - 257.2
 
-With the first estimate's cell area the core is about 233 x 175 um at B = 3 and 265 x 199 um at B = 5. At
-B = 5 the row leaves about 8 um of the width, and at B = 3 the south region is 51 um tall against the
-46.8 um staging macros. The spill throughput bound scales as B/4 (0.75, 1.0 and 1.25 beats per cycle,
+At B = 5 the row leaves about 7 um of the 264 um core width, and at B = 3 the south region below the
+row is 85 um tall against the 46.8 um staging macros, so every count fits. B = 4 is chosen. It gives
+exactly the 11 macros of the estimate, and its 51,197 synthesized cells are the nearest to 48,000 of the
+counts with that macro number, 7 % above it before scan and placement buffering. B = 3 would come nearer
+in cells (47,727) but with 9 macros and three quarters of the spill bandwidth. The spill throughput bound scales as B/4 (0.75, 1.0 and 1.25 beats per cycle,
 capped at one by the ingress).
 
 Flow
