@@ -6,9 +6,10 @@ set ring_period 5000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ft_clk -period $ft_period [get_ports ft_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
-set_clock_uncertainty -setup [expr {0.03 * $ft_period}] [get_clocks ft_clk]
-set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks ring_clk]
+# 3 % of each period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $ft_period) / 10.0}] [get_clocks ft_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $ring_period) / 10.0}] [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls off

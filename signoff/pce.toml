@@ -27,6 +27,24 @@ model = ["tb/sram/fakeram7_64x256.v"]
 name = "fakeram_32x46"
 model = ["tb/sram/fakeram_32x46.v"]
 
+# scan ports are idle in the functional mode and keep the shift budget there, against each chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 50]
+
+# every other port keeps half the shift period in the shift mode, as the scan ports do
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
