@@ -35,7 +35,25 @@ KIT_OUTPUTS := $(KIT_DIR)/asap7_tech_7m.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/asap
 KIT_SOURCES := flow/kit.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
 	$(PLATFORM)/KLayout/asap7.lyt $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
 
-.PHONY: kit synth floorplan pdn place FORCE
+.PHONY: kit synth floorplan pdn place test bench mutants early model FORCE
+
+SIGNOFF_OUT := $(abspath build/signoff)
+
+# ci: bench and mutants on the rtl, the flow through placement, the early sign-off and the floorplan check
+test: bench mutants place early check-floorplan
+
+bench:
+	signoff run signoff/pce.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/pce.toml --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+
+early: $(OUT_DIR)/4_place.odb
+	signoff run signoff/pce.toml --early $(OUT_DIR)/4_place.odb -j 8 --out $(SIGNOFF_OUT)/early
+
+# protocol and pipeline models, outside ci
+model:
+	$(MAKE) -C formal check mutant BUILD=$(abspath build/formal) THREADS=4
 
 # the ci flow ends here
 place: $(OUT_DIR)/4_place.odb
@@ -85,3 +103,6 @@ $(OUT_DIR)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
 FORCE:
+
+-include flow/backend.mk
+-include checks/checks.mk

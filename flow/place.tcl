@@ -153,6 +153,6 @@ puts [exec cat $report_dir/place.txt]
 write_db $out_dir/4_place.odb
 
 # picture
-save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}] \
+save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / 520.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
     $report_dir/place.png

@@ -1,0 +1,39 @@
+Goshawk-PCE runs
+================
+
+Each row is one flow run of the full design at ``NUM_BANKS`` = 4, at the slow corner (SS, 0.63 V, 100 C)
+with 5 % OCV and the specification's uncertainty. Slack before the clock tree is with ideal clocks and
+placement parasitics. A record follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 10 10 10 10 10 10 10
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - 001
+     - be4f57d
+     - placement
+     - -41.5
+     - -2,299
+     - not timed
+     - not routed
+     - not routed
+     - 53,433
+     - 7,956
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   001_trial_placement
