@@ -84,6 +84,8 @@ module pce #(
   logic                    spill_quiet;
   logic                    refill_quiet;
   logic                    drain_quiet;
+  logic                    link_quiet;
+  logic [1:0]              link_quiet_delay;
 
   // ring registers
   logic                    ingress_enable;
@@ -242,10 +244,21 @@ module pce #(
   );
 
   // the core stays in reset until the AXI and drain edges owe nothing
-  always_ff @(posedge clk)
-    core_reset_held <= core_reset_port || link_reset || (core_reset_held && !(spill_quiet && refill_quiet && drain_quiet));
+  assign link_quiet = spill_quiet && refill_quiet && drain_quiet;
 
-  assign core_reset = test_mode ? (core_reset_port || link_reset) : core_reset_held;
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      link_quiet_delay <= 2'b11;
+      core_reset_held <= 1'b0;
+    end else begin
+      link_quiet_delay <= {link_quiet_delay[0], link_quiet};
+      core_reset_held <= (core_reset_port || core_reset_held) && !link_quiet_delay[1];
+    end
+  end
+
+  // the hold only extends the reset, so the synchronizer outputs reach the core with no register between
+  // two quiet stages release the core at the fourth edge after the last owed transfer
+  assign core_reset = core_reset_port || link_reset || (core_reset_held && !test_mode);
 
   // feed-through
   pce_feedthrough u_feedthrough (

@@ -126,14 +126,20 @@ module pce_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (ingress_grant)
-      stage5_row <= ingress_row;
-    else if (refill_grant)
-      stage5_row <= refill_row;
-    else
-      stage5_row <= drain_row;
-    stage6_row <= stage5_row;
-    stage7_row <= stage6_row;
+    if (reset) begin
+      stage5_row <= '0;
+      stage6_row <= '0;
+      stage7_row <= '0;
+    end else begin
+      if (ingress_grant)
+        stage5_row <= ingress_row;
+      else if (refill_grant)
+        stage5_row <= refill_row;
+      else
+        stage5_row <= drain_row;
+      stage6_row <= stage5_row;
+      stage7_row <= stage6_row;
+    end
   end
 
   // macro port

@@ -137,6 +137,7 @@ module pce_directory
   logic [45:0]             macro_write_data;
   logic [45:0]             macro_read_data;
   logic                    write_pending;
+  logic                    write_new;
   logic [4:0]              write_entry;
   logic [45:0]             write_data;
   logic                    header_capture;
@@ -165,6 +166,8 @@ module pce_directory
   logic                    take_now;
   logic [4:0]              take_entry;
   logic [CONTEXT_BITS-1:0] touch_context;
+  logic                    touch_pending;
+  logic [CONTEXT_BITS-1:0] touch_pending_context;
 
   // drain offer
   logic                    offer_valid;
@@ -184,6 +187,7 @@ module pce_directory
   logic                    probe_fetch;
   logic [4:0]              probe_entry;
   logic [14:0]             probe_seq;
+  logic [14:0]             probe_due_seq;
   logic                    probe_read;
   logic                    probe_hold_fetch;
   logic [4:0]              probe_hold_entry;
@@ -356,15 +360,26 @@ module pce_directory
   );
 
   always_ff @(posedge clk) begin
-    if (header_capture) begin
-      header_bitmap <= macro_read_data[30:0];
-      header_sequence <= macro_read_data[45:31];
-    end
-    if (probe_state == 2'd1)
-      probe_seq <= macro_read_data[45:31];
-    if (decision_accept) begin
-      write_entry <= target_entry;
-      write_data <= {decision_seq, new_bitmap};
+    if (reset) begin
+      header_bitmap <= '0;
+      header_sequence <= '0;
+      probe_seq <= '0;
+      probe_due_seq <= '0;
+      write_entry <= '0;
+      write_data <= '0;
+    end else begin
+      if (header_capture) begin
+        header_bitmap <= macro_read_data[30:0];
+        header_sequence <= macro_read_data[45:31];
+      end
+      if (probe_state == 2'd1) begin
+        probe_seq <= macro_read_data[45:31];
+        probe_due_seq <= sequence_value;
+      end
+      if (decision_accept) begin
+        write_entry <= target_entry;
+        write_data <= {decision_seq, new_bitmap};
+      end
     end
   end
 
@@ -403,21 +418,40 @@ module pce_directory
       refill_pending <= '0;
       context_draining <= '0;
       for (int c = 0; c < CONTEXTS; c++) begin
+        owner[c] <= '0;
         frontier[c] <= 8'd128;
         count[c] <= 2'd0;
         for (int j = 0; j < CONTEXTS; j++)
           older[c][j] <= (c < j);
       end
+      for (int k = 0; k < 3; k++) begin
+        burst_end_context[k] <= '0;
+        refill_end_context[k] <= '0;
+      end
       for (int e = 0; e < ENTRIES; e++)
         tag[e] <= '0;
       write_pending <= 1'b0;
+      write_new <= 1'b0;
+      touch_pending <= 1'b0;
+      touch_pending_context <= '0;
       header_capture <= 1'b0;
       probe_state <= 2'd0;
+      probe_hold_fetch <= 1'b0;
+      probe_hold_entry <= '0;
       abort_fetch_valid <= 1'b0;
+      abort_fetch_entry <= '0;
+      abort_fetch_seq <= '0;
+      active_hot <= 1'b0;
+      active_entry <= '0;
+      active_context <= '0;
       free_context_valid <= 1'b0;
+      free_context <= '0;
       victim_choice_valid <= 1'b0;
+      victim_choice <= '0;
       free_entry_valid <= 1'b0;
+      free_entry <= '0;
       drain_take_valid <= 1'b0;
+      drain_take_entry <= '0;
       burst_end_valid <= '0;
       refill_end_valid <= '0;
       free_entries <= 6'd32;
@@ -426,7 +460,23 @@ module pce_directory
       event_axi_error <= 1'b0;
       event_abort <= 1'b0;
     end else begin
+      // new stripe, a cycle after its decision and ahead of any other update of the entry
+      // the next header reaches the tag compare no sooner than 127 cycles later, because the burst or its zero
+      // fill holds the issue head until then
+      if (write_new) begin
+        entry_valid[write_entry] <= 1'b1;
+        tag[write_entry] <= decision_stripe;
+        entry_spilling[write_entry] <= 1'b0;
+        entry_full[write_entry] <= 1'b0;
+        entry_turn[write_entry] <= 1'b0;
+        entry_recheck[write_entry] <= 1'b0;
+        entry_poisoned[write_entry] <= 1'b0;
+        entry_aborted[write_entry] <= 1'b0;
+        entry_draining[write_entry] <= 1'b0;
+      end
+
       write_pending <= decision_accept;
+      write_new <= decision_accept && need_entry;
       header_capture <= header_read;
       event_reject <= decision_done && reject;
       event_poison <= head_done && !head_drop && head_poison;
@@ -474,25 +524,14 @@ module pce_directory
         entry_spilled[take_entry] <= 1'b0;
       end
 
-      // recency
-      if (drain_take || decision_accept) begin
+      // recency, a cycle late, which is safe because a touched context is not quiet and so not a victim
+      touch_pending <= drain_take || decision_accept;
+      touch_pending_context <= touch_context;
+      if (touch_pending) begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          older[c][touch_context] <= (touch_context != CONTEXT_BITS'(c));
-          older[touch_context][c] <= 1'b0;
+          older[c][touch_pending_context] <= (touch_pending_context != CONTEXT_BITS'(c));
+          older[touch_pending_context][c] <= 1'b0;
         end
-      end
-
-      // new stripe
-      if (decision_accept && need_entry) begin
-        entry_valid[free_entry] <= 1'b1;
-        tag[free_entry] <= decision_stripe;
-        entry_spilling[free_entry] <= 1'b0;
-        entry_full[free_entry] <= 1'b0;
-        entry_turn[free_entry] <= 1'b0;
-        entry_recheck[free_entry] <= 1'b0;
-        entry_poisoned[free_entry] <= 1'b0;
-        entry_aborted[free_entry] <= 1'b0;
-        entry_draining[free_entry] <= 1'b0;
       end
 
       // a full bitmap closes the stripe, the probe then decides whether it is next in its stream
@@ -538,7 +577,7 @@ module pce_directory
             abort_fetch_seq <= probe_seq;
           end else begin
             entry_recheck[probe_hold_entry] <= 1'b0;
-            entry_turn[probe_hold_entry] <= entry_full[probe_hold_entry] && (probe_seq == sequence_value);
+            entry_turn[probe_hold_entry] <= entry_full[probe_hold_entry] && (probe_seq == probe_due_seq);
           end
         end
       endcase
@@ -611,6 +650,12 @@ module pce_directory
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_valid <= 1'b0;
+      offer_entry <= '0;
+      offer_context <= '0;
+      offer_hot <= 1'b0;
+      offer_zero <= 1'b0;
+      offer_error <= 1'b0;
+      offer_seq <= '0;
     end else begin
       offer_valid <= 1'b0;
       if (abort_fetch_valid && !entry_hot[abort_fetch_entry] && !entry_spilling[abort_fetch_entry]

@@ -62,8 +62,11 @@ module pce_drain
   logic [7:0]           next_row;
   logic [2:0]           in_flight;
   logic [2:0]           fifo_count;
+  logic [2:0]           fifo_count_now;
   logic [1:0]           fifo_write;
   logic [1:0]           fifo_read;
+  logic [1:0]           fifo_read_now;
+  logic                 fifo_popped;
   logic [255:0]         fifo_data [4];
   logic [3:0]           fifo_error;
   logic                 fifo_push;
@@ -74,21 +77,27 @@ module pce_drain
   logic                 zero_push;
   logic                 beat_done;
   logic                 last_beat;
+  logic                 drain_done;
+  logic                 advance_allowed;
+  logic                 offer_due;
+  logic [4:0]           offer_stream;
   logic                 advance_sequence;
 
   logic [6:0]           position;
+  logic [6:0]           position_now;
   logic                 edge_load;
+  logic                 edge_loaded;
 
   logic                 edge_clk;
 
   // four buffered beats cover the reads in flight at one beat per cycle
-  assign room = (fifo_count + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'd4;
+  assign room = (fifo_count_now + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'd4;
   assign read_request = busy && !zero && room;
   assign zero_push = busy && zero && room && (in_flight == 3'd0);
   assign beat_done = read_granted || zero_push;
   assign last_beat = beat_done && (beat == 7'd127);
   assign drain_start = drain_offer && !busy && (in_flight == 3'd0);
-  assign drain_release = last_beat;
+  assign drain_release = drain_done;
 
   always_comb begin
     next_bank = read_bank + BANK_BITS'(1);
@@ -103,8 +112,15 @@ module pce_drain
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+      zero <= 1'b0;
+      error <= 1'b0;
+      stream <= '0;
+      stripe <= '0;
+      seq <= '0;
       in_flight <= '0;
       beat <= '0;
+      read_bank <= '0;
+      read_row <= '0;
     end else begin
       in_flight <= {in_flight[1:0], read_granted};
       if (drain_start) begin
@@ -128,14 +144,35 @@ module pce_drain
   end
 
   // next drain sequence per write stream
-  assign advance_sequence = last_beat && (!zero || next_seq[stream] == seq);
+  // a drain ends a cycle after its last read, so the late bank grant reaches neither the 32 sequence
+  // registers nor the directory
+  // whether an aborted stripe is due is settled at its start and kept up to date through DRAIN_SEQ writes
+  assign offer_stream = drain_offer_stripe[15:11];
+  assign offer_due = (drain_seq_write && drain_seq_stream == offer_stream) ? (drain_seq_value == drain_offer_seq)
+                                                                          : (next_seq[offer_stream] == drain_offer_seq);
+  assign advance_sequence = drain_done && advance_allowed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_done <= 1'b0;
+      advance_allowed <= 1'b0;
+    end else begin
+      drain_done <= last_beat;
+      if (drain_start)
+        advance_allowed <= !drain_offer_zero || offer_due;
+      else if (busy && drain_seq_write && drain_seq_stream == stream)
+        advance_allowed <= !zero || (drain_seq_value == seq);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 32; s++)
         next_seq[s] <= '0;
       sequence_advanced <= 1'b0;
+      sequence_advanced_stream <= '0;
       sequence_written <= 1'b0;
+      sequence_written_stream <= '0;
     end else begin
       sequence_advanced <= advance_sequence;
       sequence_advanced_stream <= stream;
@@ -152,23 +189,29 @@ module pce_drain
   assign drain_seq_read = next_seq[read_select];
 
   // read-out buffer
+  // drn_ready loads only the edge registers and one flag each, and the buffer and chunk position take in
+  // last cycle's flags, so the late ready reaches nothing else
   assign fifo_push = readout_valid || zero_push;
   assign fifo_push_data = readout_data & {256{!zero_push}};
   assign fifo_pop = edge_load && !reset;
+  assign fifo_count_now = fifo_count - 3'(fifo_popped);
+  assign fifo_read_now = fifo_read + 2'(fifo_popped);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_count <= '0;
       fifo_write <= '0;
       fifo_read <= '0;
+      fifo_popped <= 1'b0;
+      fifo_error <= '0;
     end else begin
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      fifo_count <= fifo_count_now + 3'(fifo_push);
+      fifo_read <= fifo_read_now;
+      fifo_popped <= fifo_pop;
       if (fifo_push) begin
         fifo_write <= fifo_write + 2'd1;
         fifo_error[fifo_write] <= error;
       end
-      if (fifo_pop)
-        fifo_read <= fifo_read + 2'd1;
     end
   end
 
@@ -190,19 +233,26 @@ module pce_drain
   end
 
   // drain edge, on the link reset: a chunk cut by a core reset is finished with zero beats flagged in error
-  assign edge_load = (!drn_valid || drn_ready) && (reset ? (position != 7'd0) : (fifo_count != 3'd0));
+  assign position_now = position + 7'(edge_loaded);
+  assign edge_load = (!drn_valid || drn_ready) && (reset ? (position_now != 7'd0) : (fifo_count_now != 3'd0));
 
   always_ff @(posedge clk) begin
     if (link_reset) begin
       drn_valid <= 1'b0;
+      drn_last <= 1'b0;
+      drn_err <= 1'b0;
+      drn_stripe <= '0;
+      drn_seq <= '0;
       position <= '0;
+      edge_loaded <= 1'b0;
     end else begin
+      position <= position_now;
+      edge_loaded <= edge_load;
       if (edge_load) begin
         drn_valid <= 1'b1;
-        drn_last <= (position == 7'd127);
-        drn_err <= reset || fifo_error[fifo_read];
-        position <= position + 7'd1;
-        if (position == 7'd0) begin
+        drn_last <= (position_now == 7'd127);
+        drn_err <= reset || fifo_error[fifo_read_now];
+        if (position_now == 7'd0) begin
           drn_stripe <= stripe;
           drn_seq <= seq;
         end
@@ -221,8 +271,9 @@ module pce_drain
   );
 
   always_ff @(posedge edge_clk)
-    drn_data <= fifo_data[fifo_read] & {256{!reset}};
+    drn_data <= fifo_data[fifo_read_now] & {256{!reset}};
 
-  assign quiet = (position == 7'd0);
+  // a cut chunk is finished once its last beat has been taken
+  assign quiet = (position_now == 7'd0) && !drn_valid;
 
 endmodule

@@ -82,6 +82,12 @@ module pce_hazard #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      for (int k = 0; k < 8; k++) begin
+        spill_entry[k] <= '0;
+        refill_entry[k] <= '0;
+        refill_context[k] <= '0;
+      end
+      spill_error <= '0;
       spill_tail <= '0;
       aw_pointer <= '0;
       aw_half <= 1'b0;

@@ -133,6 +133,7 @@ module pce_ingress
   logic [255:0]            bus6_data;
   logic [255:0]            bus7_data;
 
+  logic                    edge_reset;
   logic                    edge_clk;
   logic                    skid_clk;
   logic                    line_clk;
@@ -177,9 +178,10 @@ module pce_ingress
   assign edge_load = edge_free && (skid_valid || store);
   assign skid_load = store && !edge_free;
   assign skid_valid_next = skid_valid ? !edge_free : skid_load;
+  assign edge_reset = reset || link_reset;
 
   always_ff @(posedge clk) begin
-    if (reset || link_reset) begin
+    if (edge_reset) begin
       edge_valid <= 1'b0;
       skid_valid <= 1'b0;
       ing_ready <= 1'b0;
@@ -193,13 +195,21 @@ module pce_ingress
   pce_clock_gate u_edge_gate (
     .clk       (clk),
     .enable    (edge_load),
-    .reset     (1'b0),
+    .reset     (edge_reset),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
   always_ff @(posedge edge_clk) begin
-    if (skid_valid) begin
+    if (edge_reset) begin
+      edge_first <= 1'b0;
+      edge_short <= 1'b0;
+      edge_long <= 1'b0;
+      edge_beat <= '0;
+      edge_stripe <= '0;
+      edge_seq <= '0;
+      edge_chunk <= '0;
+    end else if (skid_valid) begin
       edge_first <= skid_first;
       edge_short <= skid_short;
       edge_long <= skid_long;
@@ -207,7 +217,6 @@ module pce_ingress
       edge_stripe <= skid_stripe;
       edge_seq <= skid_seq;
       edge_chunk <= skid_chunk;
-      edge_data <= skid_data;
     end else begin
       edge_first <= beat_first;
       edge_short <= beat_short;
@@ -216,28 +225,42 @@ module pce_ingress
       edge_stripe <= ing_stripe;
       edge_seq <= ing_seq;
       edge_chunk <= ing_chunk;
-      edge_data <= ing_data;
     end
   end
+
+  always_ff @(posedge edge_clk)
+    edge_data <= skid_valid ? skid_data : ing_data;
 
   pce_clock_gate u_skid_gate (
     .clk       (clk),
     .enable    (skid_load),
-    .reset     (1'b0),
+    .reset     (edge_reset),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_first <= beat_first;
-    skid_short <= beat_short;
-    skid_long <= beat_long;
-    skid_beat <= position[6:0];
-    skid_stripe <= ing_stripe;
-    skid_seq <= ing_seq;
-    skid_chunk <= ing_chunk;
-    skid_data <= ing_data;
+    if (edge_reset) begin
+      skid_first <= 1'b0;
+      skid_short <= 1'b0;
+      skid_long <= 1'b0;
+      skid_beat <= '0;
+      skid_stripe <= '0;
+      skid_seq <= '0;
+      skid_chunk <= '0;
+    end else begin
+      skid_first <= beat_first;
+      skid_short <= beat_short;
+      skid_long <= beat_long;
+      skid_beat <= position[6:0];
+      skid_stripe <= ing_stripe;
+      skid_seq <= ing_seq;
+      skid_chunk <= ing_chunk;
+    end
   end
+
+  always_ff @(posedge skid_clk)
+    skid_data <= ing_data;
 
   // tag compare runs on the edge register
   assign lookup_stripe = edge_stripe;
@@ -284,7 +307,13 @@ module pce_ingress
 
   // header of the one burst between the edge and the decision
   always_ff @(posedge clk) begin
-    if (edge_take && edge_first) begin
+    if (reset) begin
+      header_stripe <= '0;
+      header_seq <= '0;
+      header_chunk <= '0;
+      header_hit <= 1'b0;
+      header_entry <= '0;
+    end else if (edge_take && edge_first) begin
       header_stripe <= edge_stripe;
       header_seq <= edge_seq;
       header_chunk <= edge_chunk;
@@ -298,7 +327,10 @@ module pce_ingress
   assign decision_valid = line3_valid && line3_first && !decided;
 
   always_ff @(posedge clk) begin
-    if (decision_done) begin
+    if (reset) begin
+      decided_context <= '0;
+      decided_drop <= 1'b0;
+    end else if (decision_done) begin
       decided_context <= decision_context;
       decided_drop <= decision_drop;
     end
@@ -313,26 +345,44 @@ module pce_ingress
   pce_clock_gate u_line_gate (
     .clk       (clk),
     .enable    (line_shift),
-    .reset     (1'b0),
+    .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    line1_first <= edge_first;
-    line1_short <= edge_short;
-    line1_long <= edge_long;
-    line1_beat <= edge_beat;
+    if (reset) begin
+      line1_first <= 1'b0;
+      line1_short <= 1'b0;
+      line1_long <= 1'b0;
+      line1_beat <= '0;
+      line2_first <= 1'b0;
+      line2_short <= 1'b0;
+      line2_long <= 1'b0;
+      line2_beat <= '0;
+      line3_first <= 1'b0;
+      line3_short <= 1'b0;
+      line3_long <= 1'b0;
+      line3_beat <= '0;
+    end else begin
+      line1_first <= edge_first;
+      line1_short <= edge_short;
+      line1_long <= edge_long;
+      line1_beat <= edge_beat;
+      line2_first <= line1_first;
+      line2_short <= line1_short;
+      line2_long <= line1_long;
+      line2_beat <= line1_beat;
+      line3_first <= line2_first;
+      line3_short <= line2_short;
+      line3_long <= line2_long;
+      line3_beat <= line2_beat;
+    end
+  end
+
+  always_ff @(posedge line_clk) begin
     line1_data <= edge_data;
-    line2_first <= line1_first;
-    line2_short <= line1_short;
-    line2_long <= line1_long;
-    line2_beat <= line1_beat;
     line2_data <= line1_data;
-    line3_first <= line2_first;
-    line3_short <= line2_short;
-    line3_long <= line2_long;
-    line3_beat <= line2_beat;
     line3_data <= line2_data;
   end
 
@@ -347,7 +397,18 @@ module pce_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (head_synthetic) begin
+    if (reset) begin
+      head_beat <= '0;
+      head_zero <= 1'b0;
+      head_short <= 1'b0;
+      head_poison <= 1'b0;
+      head_context <= '0;
+      head_drop <= 1'b0;
+      burst_context <= '0;
+      burst_drop <= 1'b0;
+      head_bank <= '0;
+      head_row <= '0;
+    end else if (head_synthetic) begin
       head_beat <= head_beat + 7'd1;
       head_zero <= 1'b1;
       head_poison <= 1'b0;
@@ -383,7 +444,7 @@ module pce_ingress
   );
 
   always_ff @(posedge head_clk)
-    head_data <= line3_data & {256{!head_synthetic}};
+    head_data <= line3_data;
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin
@@ -420,8 +481,9 @@ module pce_ingress
     .gated_clk (bus7_clk)
   );
 
+  // zero beats are cleared here, from the registered flag, to keep the grant off the data
   always_ff @(posedge bus5_clk)
-    bus5_data <= head_data;
+    bus5_data <= head_data & {256{!head_zero}};
 
   always_ff @(posedge bus6_clk)
     bus6_data <= bus5_data;

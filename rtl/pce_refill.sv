@@ -53,6 +53,8 @@ module pce_refill
 
   logic [10:0]             r_owed;
   logic                    ar_load;
+  logic                    ar_sent;
+  logic                    r_taken;
   logic                    r_accept;
   logic                    r_push;
   logic                    r_seen;
@@ -103,9 +105,10 @@ module pce_refill
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'd1;
 
-  // address channel, held through a core reset until accepted
-  assign ar_load = (!axi_arvalid || axi_arready) && !reset && ar_valid;
-  assign ar_take = ar_load;
+  // address channel, held through a core reset until accepted, at most every other cycle
+  // the handshakes load only the edge registers and one flag each, and the count takes in last cycle's flags
+  assign ar_load = (!axi_arvalid || axi_arready) && !reset && ar_valid && !ar_sent;
+  assign ar_take = ar_sent;
   assign r_accept = axi_rvalid && axi_rready;
   assign r_push = r_accept && !reset;
 
@@ -113,8 +116,12 @@ module pce_refill
     if (link_reset) begin
       axi_arvalid <= 1'b0;
       axi_rready <= 1'b0;
+      ar_sent <= 1'b0;
+      r_taken <= 1'b0;
       r_owed <= '0;
     end else begin
+      ar_sent <= ar_load;
+      r_taken <= r_accept;
       if (ar_load) begin
         axi_arvalid <= 1'b1;
         axi_araddr <= {dram_base, ar_entry, ar_burst, 11'd0};
@@ -122,11 +129,11 @@ module pce_refill
         axi_arvalid <= 1'b0;
       end
       axi_rready <= reset || (edge_count_next != 2'd2);
-      r_owed <= r_owed + (ar_load ? 11'd64 : 11'd0) - 11'(r_accept);
+      r_owed <= r_owed + (ar_sent ? 11'd64 : 11'd0) - 11'(r_taken);
     end
   end
 
-  assign quiet = (r_owed == 11'd0);
+  assign quiet = (r_owed == 11'(r_taken)) && !ar_sent;
 
   // read data bookkeeping, one record of 128 beats per refill
   always_ff @(posedge clk) begin
@@ -183,6 +190,9 @@ module pce_refill
       last_write <= 1'b0;
       head_valid <= 1'b0;
       head_beat <= 7'd127;
+      head_context <= '0;
+      head_bank <= '0;
+      head_row <= '0;
     end else begin
       edge_count <= edge_count_next;
       stage_count <= stage_count + 7'(stage_write) - 7'(stage_read);
