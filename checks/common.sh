@@ -1,8 +1,12 @@
-# replace or add one row of signoff/pending, keyed by its first word
+work_root=${CHECK_WORK:-build/checks}
+
+# replace, add or drop one row of signoff/pending, keyed by its first word
 pending_row() {
   touch signoff/pending
   grep -v "^$1[[:space:]]" signoff/pending > signoff/pending.new || true
-  printf '%s  %s\n' "$1" "$2" >> signoff/pending.new
+  if [ -n "$2" ]; then
+    printf '%s  %s\n' "$1" "$2" >> signoff/pending.new
+  fi
   mv signoff/pending.new signoff/pending
 }
 
@@ -14,6 +18,14 @@ miss() {
     pending_row "$key" "$1"
   fi
   exit 1
+}
+
+passed() {
+  echo "$name: PASS${1:+, $1}"
+  if [ "$pending" = 1 ]; then
+    pending_row "$key" ""
+  fi
+  exit 0
 }
 
 need_tools() {
@@ -57,5 +69,6 @@ icarus_compile() {
     first=$(grep -v "ifnone with an edge-sensitive path" $output.log | grep -m1 -iE "error|sorry" | cut -c1-160)
     miss "Icarus cannot compile the RTL: $first"
   fi
-  grep -E "sorry|warning" $output.log | grep -v "ifnone with an edge-sensitive path" | head -10
+  # the constant-select notice only widens a sensitivity list, so it is left out of the listing
+  grep -E "sorry|warning" $output.log | grep -vE "ifnone with an edge-sensitive path|constant selects in always_" | head -10
 }

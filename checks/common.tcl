@@ -1,30 +1,39 @@
 set misses {}
+set_thread_count 4
 
 proc miss {text} {
     lappend ::misses $text
     puts "MISS $text"
 }
 
+# replace, add or drop one row of signoff/pending
 proc pending_row {key text} {
     set rows {}
     if {[file exists signoff/pending]} {
         set channel [open signoff/pending r]
         foreach line [split [string trimright [read $channel] "\n"] "\n"] {
-            if {[lindex [split $line] 0] ne $key} {
+            if {$line ne "" && [lindex [split $line] 0] ne $key} {
                 lappend rows $line
             }
         }
         close $channel
     }
-    lappend rows "$key  $text"
+    if {$text ne ""} {
+        lappend rows "$key  $text"
+    }
     set channel [open signoff/pending w]
-    puts $channel [join $rows "\n"]
+    if {[llength $rows] > 0} {
+        puts $channel [join $rows "\n"]
+    }
     close $channel
 }
 
 proc finish {} {
     if {[llength $::misses] == 0} {
         puts "$::check_name: PASS"
+        if {[info exists ::env(CHECK_PENDING)]} {
+            pending_row $::check_key ""
+        }
         exit 0
     }
     set text [join $::misses ", "]
@@ -36,15 +45,26 @@ proc finish {} {
     exit 1
 }
 
+set work_root [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}]
+
+# a path inside the checkout, as seen from its root
+proc repo_path {path} {
+    set root [pwd]/
+    if {[string first $root $path] == 0} {
+        return [string range $path [string length $root] end]
+    }
+    return $path
+}
+
 # the derived seven-layer kit, made here when the flow has not made it yet
 proc kit_dir {} {
-    foreach dir [list [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : ""}] build/kit build/checks/kit] {
+    foreach dir [list [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : ""}] build/kit $::work_root/kit] {
         if {$dir ne "" && [file exists $dir/asap7_tech_7m.lef]} {
             return $dir
         }
     }
-    exec tclsh flow/kit.tcl build/checks/kit
-    return build/checks/kit
+    exec tclsh flow/kit.tcl $::work_root/kit
+    return $::work_root/kit
 }
 
 proc load_design {path} {
@@ -206,7 +226,14 @@ proc trace_scan_chains {block} {
                 set net [[$inst findITerm QN] getNet]
                 continue
             }
-            if {[llength $port_steps] >= 1} {
+            # an output edge register may end a chain, and then drives its own port as well as scan_out
+            set scan_steps [lsearch -all -inline -glob -index 1 $port_steps {scan_out*}]
+            if {[llength $scan_steps] > 1} {
+                set end "a branch to [llength $scan_steps] scan outputs"
+            } elseif {[llength $scan_steps] == 1} {
+                lassign [lindex $scan_steps 0] kind end steps
+                set inversions [expr {$inversions + $steps}]
+            } elseif {[llength $port_steps] >= 1} {
                 lassign [lindex $port_steps 0] kind end steps
                 set inversions [expr {$inversions + $steps}]
             }

@@ -1,6 +1,6 @@
 #!/bin/sh
 # the shell runs the lines up to exec, and openroad the rest \
-for argument; do case $argument in --pending) export CHECK_PENDING=1 ;; *) if [ -z "$CHECK_DB" ]; then export CHECK_DB=$argument; else export CHECK_FLOORPLAN_DB=$argument; fi ;; esac; done; \
+unset CHECK_DB CHECK_GDS CHECK_FLOORPLAN_DB CHECK_SDC CHECK_PENDING; for argument; do case $argument in --pending) export CHECK_PENDING=1 ;; *) if [ -z "$CHECK_DB" ]; then export CHECK_DB=$(realpath -m -s "$argument"); else export CHECK_FLOORPLAN_DB=$(realpath -m -s "$argument"); fi ;; esac; done; \
 exec openroad -exit -no_init -no_splash "$0"
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -9,8 +9,8 @@ source checks/common.tcl
 set check_name floorplan
 set check_key pce-own-floorplan
 
-set placed_path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pce/4_place.odb"}]
-set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : \
+set placed_path [expr {[info exists ::env(CHECK_DB)] ? [repo_path $::env(CHECK_DB)] : "build/pce/4_place.odb"}]
+set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? [repo_path $::env(CHECK_FLOORPLAN_DB)] : \
     [file join [file dirname $placed_path] 2_floorplan.odb]}]
 
 set db [load_design $placed_path]
@@ -106,6 +106,11 @@ set sides {
     ft_out_* south
     scan_* north
     test_mode north
+    clk north
+    ft_clk north
+    rst_n north
+    link_rst_n north
+    ft_rst_n north
 }
 set wrong_side {}
 set unplaced {}
@@ -163,9 +168,10 @@ set staging {}
 foreach inst $macros {
     switch [[$inst getMaster] getName] {
         fakeram_256x128 { lappend banks [list [[$inst getBBox] xMin] $inst] }
-        fakeram7_64x256 { lappend staging $inst }
+        fakeram7_64x256 { lappend staging [list [[$inst getBBox] xMin] $inst] }
     }
 }
+set staging [lmap entry [lsort -integer -index 0 $staging] {lindex $entry 1}]
 set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
 if {[llength $banks] == 0 || [llength $banks] % 2 != 0} {
     miss "[llength $banks] bank macros, not a whole number of pairs"
@@ -195,6 +201,12 @@ foreach inst $staging {
 }
 if {[llength $staging] != 2} {
     lappend orientation_errors "[llength $staging] staging macros, not 2"
+} else {
+    foreach inst $staging wanted {MY R0} {
+        if {[$inst getOrient] ne $wanted} {
+            lappend orientation_errors "[$inst getName] [$inst getOrient] not $wanted"
+        }
+    }
 }
 puts "macros: [expr {[llength $banks] / 2}] bank pairs, [llength $staging] staging buffers, [llength $orientation_errors] errors"
 foreach error [lrange $orientation_errors 0 9] {
@@ -226,12 +238,17 @@ set chain_limit 600
 set chains [trace_scan_chains $block]
 set chained [dict create]
 set chain_errors {}
+set shared_ends {}
 foreach chain $chains {
     lassign $chain scan_in scan_out flops inversions
     if {[llength $flops] == 0} {
         continue
     }
     set clocks [lsort -unique [lmap flop $flops {clock_root $flop}]]
+    set shared [lsearch -all -inline -index 0 [scan_successors [[[lindex $flops end] findITerm QN] getNet]] port]
+    if {[llength $shared] > 1} {
+        lappend shared_ends "$scan_in ([join [lmap step $shared {lindex $step 1}] ,])"
+    }
     puts [format "chain %-12s %4d flops, %-16s %s" $scan_in [llength $flops] "to $scan_out," [join $clocks ,]]
     regexp {\[(\d+)\]} $scan_in -> in_index
     if {![regexp {\[(\d+)\]} $scan_out -> out_index] || $out_index != $in_index} {
@@ -252,6 +269,9 @@ foreach inst [$block getInsts] {
     if {[is_flop [$inst getMaster]] && ![dict exists $chained $inst]} {
         incr unscanned
     }
+}
+if {[llength $shared_ends] > 0} {
+    puts "chains whose last flop also drives a functional port: [join $shared_ends {, }]"
 }
 set stitched [llength [lsearch -all -index 2 -not $chains {}]]
 puts "scan: [llength $chains] scan inputs, $stitched chains stitched, [dict size $chained] flops on chains, $unscanned flops off them"

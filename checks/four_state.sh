@@ -1,7 +1,5 @@
 #!/bin/bash
 set -u
-cd "$(dirname "$0")/.."
-. checks/common.sh
 name=four_state
 key=pce-own-four-state
 
@@ -10,13 +8,16 @@ files=()
 for argument in "$@"; do
   case $argument in
     --pending) pending=1 ;;
-    *) files+=("$argument") ;;
+    *) files+=("$(realpath -m -s "$argument")") ;;
   esac
 done
+cd "$(dirname "$0")/.."
+. checks/common.sh
+files=("${files[@]/#$PWD\//}")
 
 need_tools iverilog vvp python3 timeout
 design_sources
-work=build/checks/four_state
+work=$work_root/four_state
 mkdir -p $work
 icarus_compile four_state_tb checks/four_state_tb.v $work/sim.vvp
 
@@ -25,6 +26,7 @@ timeout 900 vvp -n $work/sim.vvp > $work/sim.log 2>&1
 status=$?
 grep -E "^(UNKNOWN|RESET VALUE|FAIL|four_state)" $work/sim.log | head -40
 [ $status = 124 ] && miss "simulation timed out after 900 s"
+[ $status = 0 ] || miss "simulation stopped with exit $status"
 summary=$(grep -m1 "^four_state samples" $work/sim.log)
 [ -n "$summary" ] || miss "simulation ended without a summary (exit $status)"
 unknown=$(echo "$summary" | awk '{print $5}')
@@ -36,4 +38,4 @@ if ! grep -q "^FOUR STATE PASS" $work/sim.log; then
   failure=$(grep -m1 -E "^(FAIL|RESET VALUE)" $work/sim.log)
   miss "$unknown unknown control-output samples${outputs:+ ($outputs)}, $resets reset-value misses${failure:+, $failure}"
 fi
-echo "four_state: PASS"
+passed "$unknown unknown samples in $(echo "$summary" | awk '{print $3}') cycles"

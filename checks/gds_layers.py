@@ -74,7 +74,7 @@ def main():
         print("gds_layers: no shapes on M1, so the layout was not read as a placed block")
         return 2
     print(f"gds_layers: {sum(above.values())} shapes above M7")
-    return 1 if above else 0
+    return 3 if above else 0
 
 
 if __name__ == "__main__":

@@ -57,6 +57,9 @@ set driven {clk clk ft_clk ft_clk ring_clk ring_clk scan_en scan_en test_mode te
 set widths [dict create]
 set directions [dict create]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     set name [string map {\\ {}} [$bterm getName]]
     set base $name
     regexp {^(\w+)\[\d+\]$} $name -> base

@@ -1,7 +1,5 @@
 #!/bin/bash
 set -u
-cd "$(dirname "$0")/.."
-. checks/common.sh
 name=scan_shift
 key=pce-own-scan-shift
 
@@ -10,9 +8,12 @@ input=""
 for argument in "$@"; do
   case $argument in
     --pending) pending=1 ;;
-    *) input=$argument ;;
+    *) input=$(realpath -m -s "$argument") ;;
   esac
 done
+cd "$(dirname "$0")/.."
+. checks/common.sh
+input=${input#$PWD/}
 if [ -z "$input" ]; then
   for candidate in build/pce/6_final.odb build/pce/4_place.odb; do
     if [ -f $candidate ]; then
@@ -22,9 +23,10 @@ if [ -z "$input" ]; then
   done
 fi
 [ -n "$input" ] && [ -f "$input" ] || miss "cannot run, no scanned database or netlist ${input:-in build/pce}"
+echo "scan_shift: $input"
 
 need_tools openroad yosys iverilog vvp timeout
-work=build/checks/scan_shift
+work=$work_root/scan_shift
 rm -rf $work
 mkdir -p $work
 
@@ -61,6 +63,7 @@ timeout 1800 vvp -n $work/sim.vvp > $work/sim.log 2>&1
 status=$?
 grep -E "^chain" $work/sim.log | head -40
 [ $status = 124 ] && miss "simulation timed out after 1800 s"
+[ $status = 0 ] || miss "simulation stopped with exit $status"
 summary=$(grep -m1 "^scan_shift chains" $work/sim.log)
 [ -n "$summary" ] || miss "simulation ended without a summary (exit $status)"
 chains=$(echo "$summary" | awk '{print $3}')
@@ -71,4 +74,4 @@ if ! grep -q "^SCAN SHIFT PASS" $work/sim.log; then
   first=$(grep -E "^chain" $work/sim.log | grep -vm1 "mismatches 0$")
   miss "$failed of $chains chains fail to shift, first: $first"
 fi
-echo "scan_shift: PASS"
+passed "$chains chains, longest $longest flops"

@@ -1,6 +1,6 @@
 #!/bin/sh
 # the shell runs the lines up to exec, and openroad the rest \
-for argument; do case $argument in --pending) export CHECK_PENDING=1 ;; *) if [ -z "$CHECK_DB" ]; then export CHECK_DB=$argument; elif [ -z "$CHECK_GDS" ]; then export CHECK_GDS=$argument; else export CHECK_FLOORPLAN_DB=$argument; fi ;; esac; done; \
+unset CHECK_DB CHECK_GDS CHECK_FLOORPLAN_DB CHECK_SDC CHECK_PENDING; for argument; do case $argument in --pending) export CHECK_PENDING=1 ;; --sdc=*) export CHECK_SDC=$(realpath -m -s "${argument#--sdc=}") ;; *) if [ -z "$CHECK_DB" ]; then export CHECK_DB=$(realpath -m -s "$argument"); elif [ -z "$CHECK_GDS" ]; then export CHECK_GDS=$(realpath -m -s "$argument"); else export CHECK_FLOORPLAN_DB=$(realpath -m -s "$argument"); fi ;; esac; done; \
 exec openroad -exit -no_init -no_splash "$0"
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -9,11 +9,11 @@ source checks/common.tcl
 set check_name targets
 set check_key pce-own-targets
 
-set db_path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pce/6_final.odb"}]
-set gds_path [expr {[info exists ::env(CHECK_GDS)] ? $::env(CHECK_GDS) : "build/pce/6_final.gds"}]
-set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : \
+set db_path [expr {[info exists ::env(CHECK_DB)] ? [repo_path $::env(CHECK_DB)] : "build/pce/6_final.odb"}]
+set gds_path [expr {[info exists ::env(CHECK_GDS)] ? [repo_path $::env(CHECK_GDS)] : "build/pce/6_final.gds"}]
+set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? [repo_path $::env(CHECK_FLOORPLAN_DB)] : \
     [file join [file dirname $db_path] 2_floorplan.odb]}]
-set work build/checks/targets
+set work $work_root/targets
 file mkdir $work
 
 set db [load_design $db_path]
@@ -90,7 +90,7 @@ foreach net [$block getNets] {
         }
     }
 }
-foreach layer_name {M2 M3 M4 M5 M6 M7} {
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     set layer [[$db getTech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     if {$grid eq "NULL"} {
@@ -156,8 +156,7 @@ if {![file exists $gds_path]} {
     miss "GDS $gds_path missing"
 } elseif {[catch {exec $python checks/gds_layers.py $gds_path [kit_dir] $layermap 2>@1} output options]} {
     puts [regsub {\nchild process exited abnormally$} $output ""]
-    if {[lindex [dict get $options -errorcode] end] == 1} {
-        regexp {(\d+) shapes above M7} $output -> above
+    if {[lindex [dict get $options -errorcode] end] == 3 && [regexp {(\d+) shapes above M7} $output -> above]} {
         miss "$above GDS shapes above M7"
     } else {
         miss "cannot read layers of $gds_path"
@@ -167,7 +166,6 @@ if {![file exists $gds_path]} {
 }
 
 # clock trees
-# no skew or insertion figure is given for the block, so these hold the tree to a share of each period
 set skew_limit_pct 5.0
 set insertion_limit_pct 30.0
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -183,7 +181,9 @@ set timing_setup {
     foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_32x46} {
         read_liberty $lib_dir/$macro.lib
     }
-    read_sdc constraints/pce_func.sdc
+    read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/pce_func.sdc"}]
+    # the tree is measured without the OCV derates, which would add a spread that no placement can remove
+    unset_timing_derate
     set spef [file rootname $db_path].spef
     if {[file exists $spef]} {
         read_spef $spef
@@ -194,50 +194,47 @@ set timing_setup {
         puts "parasitics estimated from placement"
     }
     set_propagated_clock [all_clocks]
-    report_clock_skew > $work/skew.txt
 }
 if {[catch $timing_setup message]} {
     miss "cannot time the clock trees: [lindex [split $message \n] 0]"
     finish
 }
 
-# path skew per clock, without the uncertainty that the report adds in
-set skews [dict create]
-foreach line [split [read_file $work/skew.txt] "\n"] {
-    if {[regexp {^Clock (\S+)} $line -> skew_clock]} {
-        dict set skews $skew_clock 0.0
-    } elseif {[regexp {^\s*(-?[\d.]+) (source latency|target latency|CRPR)} $line -> value]} {
-        dict set skews $skew_clock [expr {[dict get $skews $skew_clock] + $value}]
-    }
-}
+# insertion and skew per clock
+# skew is taken over every sink of the clock (latest less earliest arrival), because the feed-through clock has
+# no register-to-register path and a path skew would miss it
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set period [get_property $clock period]
     report_clock_latency -clock $name > $work/latency_$name.txt
-    set latency_report [read_file $work/latency_$name.txt]
     set insertion ""
-    foreach {match low high} [regexp -all -inline -line {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $latency_report] {
-        if {$insertion eq "" || $high > $insertion} {
-            set insertion $high
+    set skew ""
+    set unparsed {}
+    foreach line [split [read_file $work/latency_$name.txt] "\n"] {
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
+            set insertion [expr {$insertion eq "" ? $high : max($insertion, $high)}]
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+skew\s*$} $line -> value]} {
+            set skew [expr {$skew eq "" ? $value : max($skew, $value)}]
+        } elseif {![regexp {^\s*$|^Clock |^(rise|fall) -> (rise|fall)$|^\s+min\s+max$|^-+$|(source|network|internal clock) latency} \
+                $line]} {
+            lappend unparsed $line
         }
     }
-    if {$insertion eq ""} {
-        miss "cannot read the clock latency of $name"
+    if {[llength $unparsed] > 0} {
+        miss "unparsed line in the latency report of $name: '[string trim [lindex $unparsed 0]]'"
         continue
     }
-    if {[dict exists $skews $name]} {
-        set skew [dict get $skews $name]
-    } else {
-        puts "clock $name has no register-to-register path, so its skew is taken as 0"
-        set skew 0.0
+    if {$insertion eq "" || $skew eq ""} {
+        miss "no latency or skew for $name in its latency report"
+        continue
     }
     puts [format "clock %-8s period %6.0f ps, insertion %6.1f ps (%.1f %%), skew %6.1f ps (%.1f %%)" $name $period \
-        $insertion [expr {100.0 * $insertion / $period}] $skew [expr {100.0 * abs($skew) / $period}]]
+        $insertion [expr {100.0 * $insertion / $period}] $skew [expr {100.0 * $skew / $period}]]
     if {100.0 * $insertion / $period > $insertion_limit_pct} {
-        miss [format "%s insertion delay %.0f ps, above %.0f %% of the period" $name $insertion $insertion_limit_pct]
+        miss [format "%s insertion delay %.0f ps, above %.0f %% of %.0f ps" $name $insertion $insertion_limit_pct $period]
     }
-    if {100.0 * abs($skew) / $period > $skew_limit_pct} {
-        miss [format "%s skew %.0f ps, above %.0f %% of the period" $name $skew $skew_limit_pct]
+    if {100.0 * $skew / $period > $skew_limit_pct} {
+        miss [format "%s skew %.0f ps, above %.0f %% of %.0f ps" $name $skew $skew_limit_pct $period]
     }
 }
 
