@@ -197,8 +197,9 @@ Pipeline
      - parity write
      - 55 ps write data setup with derate
 
-A beat that meets no bank conflict is written seven cycles after its ingress register, inside the limit
-of eight.
+A beat that meets no bank conflict is in cycle 7 when the macro samples its write, at the eighth edge after
+the edge that loaded it into the ingress register. That is exactly the limit of eight cycles, with no
+stage to spare, and the latency check measures it on every build.
 
 Throughput
 ~~~~~~~~~~
@@ -266,6 +267,20 @@ Reset inputs and the crossing are constrained with ``set_max_delay`` of one dest
 ``set_false_path -hold``. The ready inputs ``drn_ready``, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` drive the load enables of their edge output registers directly, because a registered ready
 would lose or repeat a beat. These paths are timed like any other input path, with their own budget below.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree from its pin on the north edge. The SRAM clock pins hang on the register tree
+at the depth of the registers around them, not on a separate macro tree, because a macro clocked early
+turns its 218 ps clock to output into a setup loss on the next stage. The edge registers of the west, east
+and south ports sit at the tree's leaves near the mean arrival, since every port budget counts from the
+mean clock arrival at the registers and sign-off holds port registers within 5 % of the period or 30 ps of
+that mean. Each tree is held to a skew of at most 5 % and an insertion delay of at most 30 % of its period
+(``clk`` 45 ps and 273 ps, ``ft_clk`` 50 ps and 300 ps, ``ring_clk`` 250 ps and 1500 ps). With 5 % OCV on a
+fully unshared tree of 30 % of the period, the derate costs at most 3 % of the period, so skew and derate
+together stay within 8 %. The constraints are read again after the tree is built, so the port budgets
+follow it.
 
 Test
 ~~~~
