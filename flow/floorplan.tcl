@@ -75,21 +75,23 @@ foreach name [macros_of $block fakeram_256x128] {
     dict lappend banks $index $name
 }
 set bank_count [dict size $banks]
-set bank_width [expr {2 * $bank_macro_width + $channel}]
+# pitches round up to whole sites, so neighbouring macros never overlap after snapping
+set right_offset [expr {ceil(($bank_macro_width + $channel) / $site_width) * $site_width}]
+set bank_width [expr {ceil(($right_offset + $bank_macro_width) / $site_width) * $site_width}]
 set row_width [expr {$bank_count * $bank_width}]
 puts "bank row: $bank_count banks, [format %.2f $row_width] um of [format %.2f $core_width] um core width"
 if {$row_width + 2 * $halo > $core_width} {
     error "the bank row ([format %.2f $row_width] um) does not fit the core width ([format %.2f $core_width] um)"
 }
-set row_left [expr {$core_centre - $row_width / 2.0}]
+set row_left [snap [expr {$core_centre - $row_width / 2.0}] $site_width]
 set bank_y [expr {$core_bottom + floor(($core_height - $bank_macro_height) / $row_height) * $row_height}]
 foreach index [lsort -integer [dict keys $banks]] {
     set pair [dict get $banks $index]
     if {[llength $pair] != 2} {
         error "bank $index has [llength $pair] macros"
     }
-    set left_x [snap [expr {$row_left + $index * $bank_width}] $site_width]
-    set right_x [snap [expr {$row_left + $index * $bank_width + $bank_macro_width + $channel}] $site_width]
+    set left_x [expr {$row_left + $index * $bank_width}]
+    set right_x [expr {$left_x + $right_offset}]
     place_macro -macro_name [lindex $pair 0] -location [list $left_x $bank_y] -orientation MY
     place_macro -macro_name [lindex $pair 1] -location [list $right_x $bank_y] -orientation R0
 }

@@ -44,6 +44,10 @@ proc chain_end_allowed {sta_inst clock} {
             return 0
         }
     }
+    # an output edge register would carry the scan_out load on its port path
+    if {[llength [find_timing_paths -from $sta_inst -to [all_outputs] -path_delay max -group_path_count 1]] > 0} {
+        return 0
+    }
     return 1
 }
 
@@ -153,6 +157,6 @@ puts [exec cat $report_dir/place.txt]
 write_db $out_dir/4_place.odb
 
 # picture
-save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / 520.0}] \
+save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
     $report_dir/place.png

@@ -29,6 +29,16 @@ placement parasitics. A record follows for each run that decided something.
      - not routed
      - 53,433
      - 7,956
+   * - 002
+     - 2c23146
+     - placement
+     - -5.3
+     - -21
+     - not timed
+     - not routed
+     - not routed
+     - 51,528
+     - 7,751
 
 Records
 -------
@@ -37,3 +47,4 @@ Records
    :maxdepth: 1
 
    001_trial_placement
+   002_retimed_rtl
