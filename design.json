@@ -62,6 +62,14 @@
   "bench": {
     "top": "pce_tb",
     "files": [
+      "tb/pce_model.sv",
+      "tb/pce_reset_tracker.sv",
+      "tb/pce_ingress_driver.sv",
+      "tb/pce_drain_monitor.sv",
+      "tb/pce_dram.sv",
+      "tb/pce_axi_checker.sv",
+      "tb/pce_ring_bfm.sv",
+      "tb/pce_feedthrough_checker.sv",
       "tb/pce_tb.sv"
     ],
     "inc": [],
@@ -69,7 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spill",
+      "+test=victims",
+      "+test=order",
+      "+test=errors",
+      "+test=directory",
+      "+test=random",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=feedthrough"
     ]
   },
   "spec": "doc/interface.rst",
