@@ -583,7 +583,8 @@ A chunk of a new stripe, or of an open stripe whose parity is in DRAM, gets a ho
 context is used if there is one. Otherwise the engine evicts a victim, the least recently written context
 with no accumulation, refill, merge or drain in flight. The victim's rows are read out to the DRAM port as
 the new data is written over them, so the victim's parity leaves as one spill of its slot (two bursts).
-The order of victims, and which context is chosen, are visible only through the slots written.
+The order of victims, and which context is chosen, are visible only through the slots written. A spill
+while a context is free, that is while fewer than 2B other stripes hold contexts, is a fault.
 
 Refill and merge
 ~~~~~~~~~~~~~~~~
@@ -748,9 +749,12 @@ Where two requests meet on one stripe, context, row, entry, slot or port, the ou
    * - an abort and a chunk of that stripe accepted before the write's response
      - the chunk is either accumulated before the drain or rejected
    * - a ``DRAIN_SEQ[s]`` write and a drain of stream s
-     - either order
+     - either order, and a drain that the write makes due may start before the write's response has left
+       the node
    * - a ring access and the start of a core reset
-     - the access is done or answered with status 3, and the reset clears the registers in either case
+     - the access is done or answered with status 3, and the reset clears the registers in either case. A
+       request that reaches the node 4 or more ``ring_clk`` cycles after the core entered reset, while the
+       core stays in reset, gets status 3
    * - a ring access in the first cycle after a core reset ends
      - done normally, once the ring side has seen the end of the reset (see Resets)
    * - a core reset while the host is in a burst
@@ -851,7 +855,8 @@ The core stays in reset after ``rst_n`` rises until the link owes nothing and a 
 finished. It leaves reset at the later of the edge given above and the fourth edge after the last owed
 transfer. A ring request answered during this time gets status 3. The ring node learns of the core reset
 through a synchronizer, so a request can also get status 3 for up to 10 ``ring_clk`` cycles after the
-core has left reset.
+core has left reset. The same holds after a link reset, whose end reaches the node through the same
+synchronizer.
 
 Once the core has left reset, and if the host was in a burst when the reset came, ``ing_ready`` rises and
 the beats up to and including ``ing_last`` are taken and dropped with no flag set. This discard runs
@@ -878,8 +883,10 @@ Ring reset alone
 
 ``ring_out_valid`` is low while the ring domain is in reset, and words arriving on ``ring_in`` are lost. A
 pending register access is abandoned with no response. Its write may or may not have been done. The core's
-registers are kept. A request to this node in the first cycle after the reset ends is held until the
-crossing is idle and is then served normally.
+registers are kept. The ring domain leaves reset at the third ``ring_clk`` edge after ``ring_rst_n``
+rises, or the fourth with metastability, so the first cycle after the reset ends is the one after the
+fourth edge. A request to this node in that cycle is held until the crossing is idle and is then served
+normally. A request at the third edge may be lost, and if it is answered the answer is correct.
 
 Throughput
 ----------
