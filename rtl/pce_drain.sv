@@ -87,6 +87,9 @@ module pce_drain
   logic [6:0]           position_now;
   logic                 edge_load;
   logic                 edge_loaded;
+  logic                 edge_due;
+  logic                 edge_free;
+  logic [255:0]         edge_data;
 
   logic                 edge_clk;
 
@@ -234,7 +237,9 @@ module pce_drain
 
   // drain edge, on the link reset: a chunk cut by a core reset is finished with zero beats flagged in error
   assign position_now = position + 7'(edge_loaded);
-  assign edge_load = (!drn_valid || drn_ready) && (reset ? (position_now != 7'd0) : (fifo_count_now != 3'd0));
+  assign edge_due = reset ? (position_now != 7'd0) : (fifo_count_now != 3'd0);
+  assign edge_free = !drn_valid || drn_ready;
+  assign edge_load = edge_free && edge_due;
 
   always_ff @(posedge clk) begin
     if (link_reset) begin
@@ -262,16 +267,20 @@ module pce_drain
     end
   end
 
+  // the gate sees only whether a beat is due, and drn_ready selects between the new beat and the held one,
+  // because the ready input arrives too late for an early-clocked ICG
   pce_clock_gate u_edge_gate (
     .clk       (clk),
-    .enable    (edge_load),
+    .enable    (edge_due),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
+  assign edge_data = fifo_data[fifo_read_now] & {256{!reset}};
+
   always_ff @(posedge edge_clk)
-    drn_data <= fifo_data[fifo_read_now] & {256{!reset}};
+    drn_data <= edge_free ? edge_data : drn_data;
 
   // a cut chunk is finished once its last beat has been taken
   assign quiet = (position_now == 7'd0) && !drn_valid;

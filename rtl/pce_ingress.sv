@@ -79,7 +79,9 @@ module pce_ingress
   logic                    edge_free;
   logic                    edge_take;
   logic                    edge_load;
+  logic                    edge_open;
   logic                    skid_load;
+  logic                    skid_open;
   logic                    skid_valid_next;
   logic                    discard_next;
 
@@ -180,6 +182,12 @@ module pce_ingress
   assign skid_valid_next = skid_valid ? !edge_free : skid_load;
   assign edge_reset = reset || link_reset;
 
+  // the gates open on registered state alone, because ing_valid arrives too late and the line shift too
+  // deep for an early-clocked ICG, so a register may load a beat that was not offered while its valid
+  // flag drops, and the edge register holds through a select when it is not free
+  assign edge_open = skid_valid || ing_ready;
+  assign skid_open = ing_ready && !skid_valid;
+
   always_ff @(posedge clk) begin
     if (edge_reset) begin
       edge_valid <= 1'b0;
@@ -194,7 +202,7 @@ module pce_ingress
 
   pce_clock_gate u_edge_gate (
     .clk       (clk),
-    .enable    (edge_load),
+    .enable    (edge_open),
     .reset     (edge_reset),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
@@ -209,7 +217,7 @@ module pce_ingress
       edge_stripe <= '0;
       edge_seq <= '0;
       edge_chunk <= '0;
-    end else if (skid_valid) begin
+    end else if (edge_free && skid_valid) begin
       edge_first <= skid_first;
       edge_short <= skid_short;
       edge_long <= skid_long;
@@ -217,7 +225,7 @@ module pce_ingress
       edge_stripe <= skid_stripe;
       edge_seq <= skid_seq;
       edge_chunk <= skid_chunk;
-    end else begin
+    end else if (edge_free) begin
       edge_first <= beat_first;
       edge_short <= beat_short;
       edge_long <= beat_long;
@@ -229,11 +237,12 @@ module pce_ingress
   end
 
   always_ff @(posedge edge_clk)
-    edge_data <= skid_valid ? skid_data : ing_data;
+    if (edge_free)
+      edge_data <= skid_valid ? skid_data : ing_data;
 
   pce_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_open),
     .reset     (edge_reset),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)

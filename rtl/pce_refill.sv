@@ -57,6 +57,7 @@ module pce_refill
   logic                    r_taken;
   logic                    r_accept;
   logic                    r_push;
+  logic                    r_open;
   logic                    r_seen;
   logic                    r_seen_error;
   logic [6:0]              r_beat;
@@ -234,12 +235,16 @@ module pce_refill
   end
 
   // two-beat flop skid at the R port
-  assign edge_head_load = (edge_pop && edge_count == 2'd2) || (r_push && (edge_count == 2'd0 || (edge_count == 2'd1 && edge_pop)));
-  assign edge_tail_load = r_push && ((edge_count == 2'd1 && !edge_pop) || (edge_count == 2'd2 && edge_pop));
+  // the gates open on registered state alone, because axi_rvalid arrives too late and the pop too deep
+  // for an early-clocked ICG, so the registered rready stands in for the push and a slot may take a beat
+  // that was not sent, but only when that slot is left empty
+  assign r_open = axi_rready && !reset;
+  assign edge_head_load = (edge_pop && edge_count == 2'd2) || (r_open && (edge_count == 2'd0 || (edge_count == 2'd1 && edge_pop)));
+  assign edge_tail_load = r_open && ((edge_count == 2'd1 && !edge_pop) || (edge_count == 2'd2 && edge_pop));
 
   pce_clock_gate u_edge_head_gate (
     .clk       (clk),
-    .enable    (edge_head_load),
+    .enable    (r_open || edge_count == 2'd2),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_head_clk)
@@ -247,17 +252,19 @@ module pce_refill
 
   pce_clock_gate u_edge_tail_gate (
     .clk       (clk),
-    .enable    (edge_tail_load),
+    .enable    (r_open && edge_count != 2'd0),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_tail_clk)
   );
 
   always_ff @(posedge edge_head_clk)
-    edge_head <= (edge_count == 2'd2) ? edge_tail : axi_rdata;
+    if (edge_head_load)
+      edge_head <= (edge_count == 2'd2) ? edge_tail : axi_rdata;
 
   always_ff @(posedge edge_tail_clk)
-    edge_tail <= axi_rdata;
+    if (edge_tail_load)
+      edge_tail <= axi_rdata;
 
   pce_clock_gate u_head_gate (
     .clk       (clk),

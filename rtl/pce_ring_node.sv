@@ -268,11 +268,13 @@ module pce_ring_node #(
   end
 
   // held request
+  // the registers follow the ring while no access is pending, so the gate needs no ring input, and they
+  // are held from the accepted word until the reply
   logic request_clk;
 
   pce_clock_gate u_request_gate (
     .clk       (ring_clk),
-    .enable    (accept),
+    .enable    (!pending),
     .reset     (ring_reset),
     .scan_en   (scan_en),
     .gated_clk (request_clk)

@@ -47,6 +47,8 @@ module pce_spill (
   logic         aw_load;
   logic         aw_sent;
   logic         w_load;
+  logic         w_due;
+  logic         w_free;
   logic         w_sent;
   logic         b_accept;
   logic         b_taken;
@@ -76,6 +78,7 @@ module pce_spill (
   logic [6:0]   credit;
 
   logic         w_clk;
+  logic [255:0] w_data;
 
   assign axi_awid = 4'h0;
   assign axi_awlen = 8'd63;
@@ -94,7 +97,9 @@ module pce_spill (
   assign aw_take = aw_sent;
 
   // write channel, in core reset the owed beats go out with no strobes
-  assign w_load = (!axi_wvalid || axi_wready) && (w_owed_now != 11'd0) && (reset || skid_count_now != 2'd0);
+  assign w_due = (w_owed_now != 11'd0) && (reset || skid_count_now != 2'd0);
+  assign w_free = !axi_wvalid || axi_wready;
+  assign w_load = w_free && w_due;
   assign skid_pop = w_load && !reset;
 
   assign b_accept = axi_bvalid && axi_bready;
@@ -137,16 +142,20 @@ module pce_spill (
     end
   end
 
+  // axi_wready selects the held beat instead of gating the clock, because it arrives too late for an
+  // early-clocked ICG
   pce_clock_gate u_w_gate (
     .clk       (clk),
-    .enable    (w_load),
+    .enable    (w_due),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (w_clk)
   );
 
+  assign w_data = skid_data[skid_read_now] & {256{!reset}};
+
   always_ff @(posedge w_clk)
-    axi_wdata <= skid_data[skid_read_now] & {256{!reset}};
+    axi_wdata <= w_free ? w_data : axi_wdata;
 
   assign quiet = (w_owed_now == 11'd0) && (b_owed == 6'(b_taken)) && !aw_sent;
 
