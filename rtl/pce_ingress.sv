@@ -92,7 +92,7 @@ module pce_ingress
   logic                    head_fill;
   logic                    head_short;
   logic                    head_synthetic;
-  logic                    head_load;
+  logic                    line_open;
 
   logic                    line1_valid;
   logic                    line1_first;
@@ -284,7 +284,6 @@ module pce_ingress
   assign line_shift = head_room && !(line3_valid && line3_first && !header_ready);
   assign edge_take = line_shift && edge_valid && !(edge_first && header_in_line);
   assign head_synthetic = head_valid && head_done && head_fill;
-  assign head_load = head_synthetic || line_shift;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -351,9 +350,13 @@ module pce_ingress
   assign decision_entry = header_entry;
 
   // lookup delay line
+  // the shift rides on the bank grant, far too late for an early-clocked ICG, so the gate opens while a
+  // stage that can move holds a beat and the shift itself selects between load and hold
+  assign line_open = edge_valid || line1_valid || line2_valid;
+
   pce_clock_gate u_line_gate (
     .clk       (clk),
-    .enable    (line_shift),
+    .enable    (line_open),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
@@ -373,7 +376,7 @@ module pce_ingress
       line3_short <= 1'b0;
       line3_long <= 1'b0;
       line3_beat <= '0;
-    end else begin
+    end else if (line_shift) begin
       line1_first <= edge_first;
       line1_short <= edge_short;
       line1_long <= edge_long;
@@ -390,9 +393,11 @@ module pce_ingress
   end
 
   always_ff @(posedge line_clk) begin
-    line1_data <= edge_data;
-    line2_data <= line1_data;
-    line3_data <= line2_data;
+    if (line_shift) begin
+      line1_data <= edge_data;
+      line2_data <= line1_data;
+      line3_data <= line2_data;
+    end
   end
 
   // issue head, which also makes the zero beats that complete a short burst
@@ -444,16 +449,18 @@ module pce_ingress
     end
   end
 
+  // zero beats leave the data alone, so only a shift out of a valid third stage needs the clock
   pce_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (line3_valid),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk)
-    head_data <= line3_data;
+    if (line_shift)
+      head_data <= line3_data;
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin
@@ -466,9 +473,10 @@ module pce_ingress
     end
   end
 
+  // the first stage opens for every op that can be granted, because bus6 only copies it after a grant
   pce_clock_gate u_bus5_gate (
     .clk       (clk),
-    .enable    (head_granted),
+    .enable    (head_valid && !head_drop),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (bus5_clk)

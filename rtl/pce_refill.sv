@@ -71,6 +71,7 @@ module pce_refill
   logic                    edge_to_head;
   logic                    stage_to_head;
   logic                    head_load;
+  logic                    head_source;
   logic                    edge_full_last;
   logic                    write_wanted;
   logic                    read_wanted;
@@ -164,6 +165,7 @@ module pce_refill
   assign stage_read = !stage_holding && read_wanted && !stage_write;
 
   assign head_free = !head_valid || head_granted;
+  assign head_source = stage_holding || ((edge_count != 2'd0) && (stage_count == 7'd0) && !stage_write);
   assign stage_to_head = stage_holding && head_free;
   assign edge_to_head = (edge_count != 2'd0) && (stage_count == 7'd0) && !stage_holding && !stage_write && head_free;
   assign edge_pop = edge_to_head || stage_write;
@@ -266,16 +268,19 @@ module pce_refill
     if (edge_tail_load)
       edge_tail <= axi_rdata;
 
+  // the merge grant is too late for an early-clocked ICG, so the gate opens whenever a beat waits for
+  // the head and the load itself selects between the new beat and the held one
   pce_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_source),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk)
-    head_data <= stage_holding ? stage_read_data : edge_head;
+    if (head_load)
+      head_data <= stage_holding ? stage_read_data : edge_head;
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin
@@ -288,9 +293,10 @@ module pce_refill
     end
   end
 
+  // the first stage opens for every waiting op, because bus6 only copies it after a grant
   pce_clock_gate u_bus5_gate (
     .clk       (clk),
-    .enable    (head_granted),
+    .enable    (head_valid),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (bus5_clk)
