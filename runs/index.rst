@@ -39,6 +39,16 @@ placement parasitics. A record follows for each run that decided something.
      - not routed
      - 51,528
      - 7,751
+   * - 003
+     - 61a321c
+     - placement
+     - +0.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 55,145
+     - 8,222
 
 Records
 -------
@@ -48,3 +58,4 @@ Records
 
    001_trial_placement
    002_retimed_rtl
+   003_gate_enables
