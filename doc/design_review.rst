@@ -157,5 +157,8 @@ Second review
      - The spill figure counts the opening chunks that need no refill, and the hit window holds no stripe
        change, so both can pass below the target.
      - medium
-     - Both windows start in steady state and are defined exactly in the interface specification.
+     - Both windows start in steady state and are defined exactly in the interface specification. The
+       hit window spans a whole stripe and its drain per stream. The spill window starts after two full
+       rounds, so every chunk in it misses, but it spans no stripe close, since a stripe in each of 32
+       streams is about 127,000 beats, too long for the gate-level repeats of the bench. That part is open.
      - bench runs workload and spill

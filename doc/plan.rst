@@ -345,6 +345,10 @@ synthesized area, rounds the height to whole rows of 0.27 um, and adds a margin 
 each side and 6 rows (1.62 um) at top and bottom, which keeps the die at 4:3. The outline is fixed at RTL
 freeze from the trial's cell area.
 
+The outline was frozen at RTL freeze from the synthesized area of run 003 (21,643 um2 with macros): a core
+of 688 rows of 4,587 sites, 247.698 x 185.760 um, and a die of 252.018 x 189.000 um. The floorplan script
+now takes these numbers from the flow settings instead of the formula.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -356,10 +360,12 @@ floorplan script stops if the row and a 2 um halo at each end are wider than the
 pins lie at the north end of each channel.
 
 Below the banks a horizontal spine about 40 um tall carries the shared buses. The south region, 63 um tall
-at B = 4, holds the two staging macros flush with the south edge 5 um either side of the feed-through
-column, spill to the west (MY) and refill to the east (R0), so that both have their pins toward the column.
-The directory macro stands 15 um west of the spill macro with the lookup logic around it, the hazard
-tracker is in the centre and the drain logic is to the east. The height adds up as 84 um of banks,
+at B = 4, holds the two staging macros flush with the south edge in its corners, spill to the west (MY)
+and refill to the east (R0), so that both have their pins toward the feed-through column. The AXI pins lie
+between each macro and the column. A first placement had the macros beside the column with the AXI pins
+under them, and global routing then overflowed in the 1.6 um strip between the macros and the die edge,
+where the pin nets had to jog sideways. The directory macro stands 15 um east of the spill macro with the
+lookup logic around it, the hazard tracker is in the centre and the drain logic is to the east. The height adds up as 84 um of banks,
 40 um of spine and 46.8 um of staging macro, 170.8 um against 187.4 um.
 
 Spine
@@ -424,9 +430,10 @@ Pins
      - 463
      - over the bank row, feed-through in the middle on M5, ring to the east, the rest to the west
 
-The ingress and drain pins stay below the bank row. On the south edge the 358 write channel pins have the
-86 um west of the feed-through column and the 324 read channel pins the 86 um east of it, where two
-layers at a spacing of two tracks need about 40 um.
+The ingress and drain pins stay below the bank row and above the staging macros. On the south edge the 358
+write channel pins have the 57 um between the spill macro and the feed-through column, and the 324 read
+channel pins the 57 um between the column and the refill macro, where two layers at a spacing of two tracks
+need about 40 um.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -18,10 +18,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$synth_area / $utilization}]
-set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_rows core_sites
+} else {
+    set core_area [expr {$synth_area / $utilization}]
+    set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+    set core_sites [expr {round($core_rows * $row_height * $aspect_ratio / $site_width)}]
+}
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {6 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -109,7 +114,9 @@ for {set bit 0} {$bit < $ft_bits} {incr bit} {
 }
 
 # staging buffers
-# both sit on the south edge beside the feed-through column with their pins towards it, spill to the west and refill to the east
+# both stand in the south corners, flush with the edge, spill to the west and refill to the east, with their pins
+# facing the feed-through column. The AXI pins then sit between each macro and the column, where their nets reach
+# the cells without a jog along the strip under a macro.
 set staging_master [[ord::get_db] findMaster fakeram7_64x256]
 set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
 set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
@@ -118,8 +125,9 @@ set refill [lsearch -all -inline [macros_of $block fakeram7_64x256] *refill*]
 if {[llength $spill] != 1 || [llength $refill] != 1} {
     error "expected one spill and one refill staging macro, found '$spill' and '$refill'"
 }
-set spill_x [snap [expr {$ft_left - $staging_gap - $staging_width}] $site_width]
-set refill_x [snap [expr {$ft_right + $staging_gap}] $site_width]
+set spill_x [snap [expr {$core_left + $halo}] $site_width]
+set refill_x [snap [expr {$core_right - $halo - $staging_width}] $site_width]
+set spill_right [expr {$spill_x + $staging_width}]
 place_macro -macro_name [lindex $spill 0] -location [list $spill_x $core_bottom] -orientation MY
 place_macro -macro_name [lindex $refill 0] -location [list $refill_x $core_bottom] -orientation R0
 
@@ -130,7 +138,7 @@ if {[llength $directory] != 1} {
 }
 set directory_master [[ord::get_db] findMaster fakeram_32x46]
 set directory_width [expr {double([$directory_master getWidth]) / $dbu}]
-set directory_x [snap [expr {$spill_x - $directory_offset - $directory_width}] $site_width]
+set directory_x [snap [expr {$spill_right + $directory_offset}] $site_width]
 set directory_y [expr {$core_bottom + round(20.0 / $row_height) * $row_height}]
 place_macro -macro_name [lindex $directory 0] -location [list $directory_x $directory_y] -orientation R0
 
@@ -147,10 +155,12 @@ tapcell -distance $tap_distance -halo_width_x $halo -halo_width_y $halo \
 
 # interface pins
 set west_top [expr {$bank_y - $halo}]
-set_io_pin_constraint -region "left:$core_bottom-$west_top" -pin_names [get_ports ing_*]
-set_io_pin_constraint -region "right:$core_bottom-$west_top" -pin_names [get_ports drn_*]
-set_io_pin_constraint -region "bottom:$margin_x-[expr {$ft_left - 1.0}]" -pin_names [get_ports {axi_aw* axi_w* axi_b*}]
-set_io_pin_constraint -region "bottom:[expr {$ft_right + 1.0}]-[expr {$die_width - $margin_x}]" -pin_names [get_ports {axi_ar* axi_r*}]
+set side_bottom [expr {$core_bottom + $staging_height + $halo}]
+set_io_pin_constraint -region "left:$side_bottom-$west_top" -pin_names [get_ports ing_*]
+set_io_pin_constraint -region "right:$side_bottom-$west_top" -pin_names [get_ports drn_*]
+set_io_pin_constraint -region "bottom:[expr {$spill_right + $staging_gap}]-[expr {$ft_left - 1.0}]" \
+    -pin_names [get_ports {axi_aw* axi_w* axi_b*}]
+set_io_pin_constraint -region "bottom:[expr {$ft_right + 1.0}]-[expr {$refill_x - $staging_gap}]" -pin_names [get_ports {axi_ar* axi_r*}]
 set_io_pin_constraint -region "top:[expr {$ft_right + 1.0}]-[expr {$die_width - $margin_x}]" -pin_names [get_ports {ring_*}]
 set_io_pin_constraint -region "top:$margin_x-[expr {$ft_left - 1.0}]" \
     -pin_names [get_ports {scan_* test_mode clk rst_n link_rst_n ft_clk ft_rst_n}]

@@ -5,6 +5,8 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQN
 
 # floorplan
 set utilization 0.47
+# outline frozen at RTL freeze: 688 rows of 4587 sites (247.698 x 185.760 um), from run 003's synthesized area
+set frozen_core {688 4587}
 set aspect_ratio [expr {4.0 / 3.0}]
 set channel 18.0
 set halo 2.0
