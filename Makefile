@@ -43,7 +43,7 @@ SIGNOFF_OUT := $(abspath build/signoff)
 test: bench mutants place early check-floorplan
 
 bench:
-	signoff run signoff/pce.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/pce.toml --only lock,design,bench,coverage -j 8 --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run signoff/pce.toml --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

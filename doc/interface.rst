@@ -600,8 +600,10 @@ Close and drain
 A stripe closes when all 31 chunks have been accepted and every write, refill and merge of it has landed.
 Closed stripes of one stream drain in sequence order. The stripe due in stream s is the one whose
 sequence number equals ``DRAIN_SEQ[s]``. When its drain ends, ``DRAIN_SEQ[s]`` increments (modulo
-32768) and the entry is freed. The entry is free at most 8 cycles after the last drain beat is
-taken. A closed stripe that is not due waits, and can be evicted to DRAM while it waits. The order of
+32768) and the entry is freed. The drain ends when the last row has been read into the drain's output
+buffer, which can be up to five beats before the port takes beat 127 while ``drn_ready`` is low, so a
+ring read can see the new ``DRAIN_SEQ`` and the next stripe of the stream can open before then. The
+entry is free at most 8 cycles after the last drain beat is taken. A closed stripe that is not due waits, and can be evicted to DRAM while it waits. The order of
 drains between streams is free.
 
 With no other traffic and ``drn_ready`` high, the first beat of a due stripe is offered at most 32 cycles
