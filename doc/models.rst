@@ -249,7 +249,7 @@ repeats the sequence at full size.
      - a context whose stripe has a refill pending is not a victim
      - invariant "victim is spilling"
      - 21,501
-     - none
+     - victims: an evicted stripe with its B response held 3000 cycles, so a new stripe must not take the context that waits on its refill
    * - ``FIX_ZERO_FILL``
      - R10: an early ``ing_last`` is followed by zero data up to beat 127
      - assertion "aborted context still swapping"
@@ -269,7 +269,7 @@ repeats the sequence at full size.
      - software writes ``DRAIN_SEQ`` past a stripe aborted before it was due
      - deadlock
      - 99,436
-     - none
+     - directory: seq 2 of stream 0 aborted before it is due, then a ``DRAIN_SEQ`` write past it
    * - ``FIX_SWAP_TOKEN``
      - S1: one context with a victim swaps at a time
      - W beats out of order or interleaved
@@ -294,12 +294,12 @@ repeats the sequence at full size.
      - same-row forwarding
      - XOR input is not the row's latest value
      - 1,224
-     - none
+     - victims: a chunk of a stripe in DRAM with ``axi_wready`` high 10 % and 30 % of cycles, 65 same-row forwards
    * - ``FIX_RECHECK_HIT`` (pipeline)
      - S2: a hit in the cycle of the take wins
      - context taken with an accumulation in flight
      - 568
-     - none
+     - victims: hit meeting at offset 6, in the cycle of the take
    * - ``FIX_RECHECK_DRAIN`` (pipeline)
      - S2: a drain start in the cycle of the take wins
      - context taken while draining
@@ -309,7 +309,7 @@ repeats the sequence at full size.
      - S2: a hit in the cycle before the take wins
      - context taken with an accumulation in flight
      - 525
-     - none
+     - victims: hit meeting at offset 5, a cycle before the take
    * - ``FIX_RECHECK_PREVIOUS_DRAIN`` (pipeline)
      - S2: a drain start in the cycle before the take wins
      - context taken while draining
@@ -319,7 +319,7 @@ repeats the sequence at full size.
      - a take in the cycle before makes the victim register stale
      - context taken with an accumulation in flight
      - 1,017
-     - none
+     - victims: miss meeting at offset 7, a drain refill takes in cycle t and a miss follows in t+1
 
 ``FIX_DRAIN_PRIORITY`` (a due stripe in DRAM takes a context ahead of new stripes) is not in the list,
 because switching it off gives no counterexample in either configuration. The write path of the model is
@@ -328,10 +328,10 @@ bound of a due stripe in DRAM, which only the testbench measures. ``FIX_IN_BURST
 derived, because the model has no header decode of a data beat. Its counterexample shows only that the
 write path does carry on with a cut burst after a core reset.
 
-The runs and cases named for the meetings within one or two cycles (``FIX_RECHECK_DRAIN`` and
-``FIX_RECHECK_PREVIOUS_DRAIN``) put the events a few cycles apart. Whether they meet in exactly the cycle
-of the counterexample depends on the RTL's latencies, and the testbench does not report it. The rows
-marked none have no case in the testbench yet.
+The meeting cases sweep the offset between the two events from 3 to 9 cycles and fail if the winner never
+changes, so the cycle of each counterexample is inside the sweep. Removing each fix from a scratch copy of
+the RTL made its case fail, except for ``FIX_RECHECK_DRAIN`` and ``FIX_RECHECK_PREVIOUS_DRAIN``, whose
+cases (order: drain meetings at offsets 6 and 7) were not tried that way.
 
 Findings and decisions
 ----------------------
