@@ -15,24 +15,13 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 
-# overflow of the last global route, from the router's own summary
-proc route_overflow {arguments} {
-    utl::teeStringBegin
-    global_route {*}$arguments
-    set log [utl::teeStringEnd]
-    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
-        error "no overflow total in the global route summary"
-    }
-    return $overflow
-}
-
 # port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
 # global route
-set overflow [route_overflow [list -congestion_iterations 100 -allow_congestion -verbose \
+set overflow [route_overflow [list -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $report_dir/6_grt_congestion.rpt]]
 if {$overflow > 0} {
     write_db $out_dir/6_grt_failed.odb
@@ -48,11 +37,13 @@ timing_summary 6_grt_before_repair
 repair_antennas -iterations 5
 check_antennas -report_file $report_dir/6_grt_antennas.txt
 
-# incremental repair
-global_route -start_incremental
+# repair on the routed parasitics
+# the repair runs outside the incremental window, because inside it every buffer is routed at once and the repair
+# slows to a crawl. Only the legalization is routed incrementally.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 30 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 set overflow [route_overflow [list -end_incremental -verbose -congestion_report_file $report_dir/6_grt_congestion_repair.rpt]]

@@ -1,4 +1,4 @@
-include = "signoff/pce.limits.toml"
+include = ["signoff/pce.limits.toml", "signoff/pce.sources.toml"]
 design = "design.json"
 patience = 4
 

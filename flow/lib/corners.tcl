@@ -12,8 +12,11 @@ suppress_message STA 1140
 
 # slow corner for setup and hold, fast corner for hold
 # the srams have one typical view, so the same file serves both corners under the derate that the sdc gives them
-define_corners SS FF
-foreach corner {SS FF} {
+if {![info exists corners]} {
+    set corners {SS FF}
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach flavor {LVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz

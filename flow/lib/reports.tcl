@@ -13,7 +13,7 @@ proc write_report {path lines} {
 proc timing_summary {stage} {
     global report_dir
     set lines {}
-    foreach corner {SS FF} {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         lappend lines [format "%s  setup wns %8s ps  tns %10s ps   hold wns %8s ps  tns %10s ps" $corner \
             [picoseconds [sta::worst_slack_scene $scene max]] \
@@ -47,7 +47,7 @@ proc timing_summary {stage} {
 
     report_checks -scenes SS -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_setup_paths.txt
-    report_checks -scenes {SS FF} -path_delay min -group_path_count 5 -format full_clock_expanded \
+    report_checks -scenes $::corners -path_delay min -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold_paths.txt
 }
 
@@ -82,7 +82,7 @@ proc clock_summary {stage} {
     set means [dict create]
     dict for {clock pins} $latencies {
         set period [get_property [get_clocks $clock] period]
-        foreach corner {SS FF} {
+        foreach corner $::corners {
             set all {}
             set at_ports {}
             dict for {pin corners} $pins {
@@ -118,8 +118,48 @@ proc clock_summary {stage} {
     write_report $report_dir/${stage}_clocks.txt $lines
 
     utl::redirectFileBegin $report_dir/${stage}_skew.txt
-    report_clock_skew -setup -scenes {SS FF}
-    report_clock_skew -hold -scenes {SS FF}
-    report_clock_latency -scenes {SS FF}
+    report_clock_skew -setup -scenes $::corners
+    report_clock_skew -hold -scenes $::corners
+    report_clock_latency -scenes $::corners
     utl::redirectFileEnd
+}
+
+# overflow of the last global route, from the router's own summary
+proc route_overflow {arguments} {
+    utl::teeStringBegin
+    global_route {*}$arguments
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+        error "no overflow total in the global route summary"
+    }
+    return $overflow
+}
+
+# a separate openroad session, which fails when any of its commands does
+proc run_session {commands} {
+    set script "set_thread_count 8\nif {\[catch {\n[join $commands \n]\n} message\]} {\n"
+    append script "    puts stderr \"session failed: \$message\"\n    exit 1\n}\nexit 0\n"
+    exec openroad -no_init -no_splash << $script >@ stdout 2>@ stderr
+}
+
+# extraction rewrites the wires that it measures, so it runs on the database in a session of its own that writes only the spef
+proc write_extracted_spef {database spef} {
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    file delete $spef
+    run_session [list \
+        "read_db $database" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $rules" \
+        "write_spef $spef"]
+    # write_spef only warns when extraction found no wires
+    if {![file exists $spef]} {
+        error "extraction of $database wrote no spef"
+    }
+}
+
+# the kit has one set of extraction rules, so every corner reads the same spef
+proc read_parasitics {spef} {
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
 }
