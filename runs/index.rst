@@ -3,7 +3,8 @@ Goshawk-PCE runs
 
 Each row is one flow run of the full design at ``NUM_BANKS`` = 4, at the slow corner (SS, 0.63 V, 100 C)
 with 5 % OCV and the specification's uncertainty. Slack before the clock tree is with ideal clocks and
-placement parasitics. A record follows for each run that decided something.
+placement parasitics, and after it with the built tree and placement parasitics, at SS for setup and at
+SS and FF for hold. A record follows for each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,26 @@ placement parasitics. A record follows for each run that decided something.
      - not routed
      - 55,145
      - 8,222
+   * - 003, tree
+     - 61a321c
+     - clock tree
+     - -5.2
+     - -26
+     - -18.2 (SS), -11.3 (FF)
+     - not routed
+     - not routed
+     - 67,626
+     - 9,724
+   * - 004
+     - 56071fd
+     - placement, clock tree stopped in repair
+     - -8.4
+     - -60
+     - not timed
+     - not routed
+     - not routed
+     - 55,795
+     - 8,314
 
 Records
 -------
@@ -59,3 +80,4 @@ Records
    001_trial_placement
    002_retimed_rtl
    003_gate_enables
+   004_corner_staging
