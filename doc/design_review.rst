@@ -7,7 +7,10 @@ comes with the case that shows it. The plan was fixed at the cause in every case
 eased. A second reading of the fixed plan gave cases S1 to S6, which were settled in the same way.
 
 Tests are named as bench runs of the self-checking testbench, by run and case, and as the models and
-flow checks that cover them. Their results are kept with the run records.
+flow checks that cover them. Every bench run named below passes at commit feef986, the protocol and
+pipeline models pass with a counterexample for each fix switched off, and the floorplan check of R12 passes
+in CI on the placed design. The static IR run of R11 has not been made yet, because no routed database
+exists. Its feed points and the track-usage report are in place.
 
 First review
 ------------

@@ -49,4 +49,10 @@ register of the domain before it reaches the 35 gates, whose clock pins lead the
 change with this report as its reason. The second group is the hold select of the ingress head and
 delay line, whose select comes from the bank grant and now drives about 1,300 flops.
 
+A tree-only experiment on the run 003 placement compared clock buffers. With the stock LVT buffers the
+``clk`` tree had a mean insertion of 460 ps and 79 ps of skew at SS, and with SLVT buffers (BUFx4 to
+BUFx16f and a BUFx24 root) 398 ps and 69 ps. A buffer forced at each clock pin before the tree made it much
+worse (252 ps of skew), because the tree builder then no longer saw the port as the root. The flow still
+uses the LVT buffers, and SLVT clock buffers are the next change to the tree.
+
 Not run on this database: global and detailed routing, the ECO stage, finish, and the full sign-off.
