@@ -107,7 +107,7 @@ var
   abandon_count: 0..MAX_ABANDON;
   reset_count: 0..MAX_RESETS;
 
--- helpers
+-- functions
 function chunk_bit(s: stripe_t; k: chunk_t): value_t;
 begin
   return 1 << (s * CHUNKS + k);
