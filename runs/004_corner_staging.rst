@@ -31,9 +31,17 @@ Placement gave -8.4 ps of WNS and -59.6 ps of TNS with 55,795 cells, inside the 
 .. image:: 004_place.png
    :width: 520
 
-The clock tree stage on this placement did not finish inside the session. Before repair it stood at
--126.7 ps of setup and -65.5 ps of hold at SS, and setup repair of its 2,336 failing endpoints made no
-progress past its first iteration in 30 minutes.
+The clock tree stage on this placement ran for 88 minutes. Before repair it stood at -126.7 ps of setup
+and -65.5 ps of hold at SS. Setup repair of its 2,336 failing endpoints left 447 of them, worst at
+-133.8 ps, and hold repair brought hold to +8.7 ps. The stage then stopped on a Tcl error in its report
+step, because the clock tree script had been edited while it ran, so no database was written.
+
+.. code-block:: text
+
+       0* |  ... |    +0.0% | -126.667 |   -18320.5 |  -139765.2 |   2336 | u_ingress.u_line_gate.u_icg/ENA
+    final |  ... |    +0.1% | -133.813 |   -18646.8 |   -28375.2 |    447 | u_refill.head_data\[92\]_reg/D
+    final |       2 |      34 |            0 |    +4.0% |   8.673 |   0.000 | head_context[0]_reg/SI
+   Error: cts.tcl, 110 invalid command name "de]]"
 
 .. code-block:: text
 
@@ -46,8 +54,10 @@ The worst path is the core reset into a clock gate enable. The clock gate wrappe
 reset into the enable, so that a gated group clears in reset, and the reset net fans out to every
 register of the domain before it reaches the 35 gates, whose clock pins lead the registers by up to
 260 ps. The fix to make first is a registered copy of the reset for the gates alone, which is an RTL
-change with this report as its reason. The second group is the hold select of the ingress head and
-delay line, whose select comes from the bank grant and now drives about 1,300 flops.
+change with this report as its reason. The second group, which repair could not reach, is the hold
+select of the ingress and refill head registers and the ingress delay line, whose select comes from the
+bank grant and drives about 1,300 flops. It needs the grant registered or the select duplicated per
+bank.
 
 A tree-only experiment on the run 003 placement compared clock buffers. With the stock LVT buffers the
 ``clk`` tree had a mean insertion of 460 ps and 79 ps of skew at SS, and with SLVT buffers (BUFx4 to

@@ -62,7 +62,7 @@ SS and FF for hold. A record follows for each run that decided something.
      - 9,724
    * - 004
      - 56071fd
-     - placement, clock tree stopped in repair
+     - placement; clock tree repaired to -133.8 ps, not saved
      - -8.4
      - -60
      - not timed
