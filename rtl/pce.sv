@@ -81,6 +81,8 @@ module pce #(
   logic                    ring_reset;
   logic                    core_reset_held;
   logic                    core_reset;
+  logic                    gate_reset_held;
+  logic                    gate_reset;
   logic                    spill_quiet;
   logic                    refill_quiet;
   logic                    drain_quiet;
@@ -260,6 +262,18 @@ module pce #(
   // two quiet stages release the core at the fourth edge after the last owed transfer
   assign core_reset = core_reset_port || link_reset || (core_reset_held && !test_mode);
 
+  // the clock gates take their own copy of the core reset, equal to it in every cycle, because they are
+  // clocked well ahead of the registers and cannot wait for the reset tree of the whole domain
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (link_reset)
+      gate_reset_held <= 1'b0;
+    else
+      gate_reset_held <= (core_reset_port || gate_reset_held) && !link_quiet_delay[1];
+  end
+
+  assign gate_reset = core_reset_port || link_reset || (gate_reset_held && !test_mode);
+
   // feed-through
   pce_feedthrough u_feedthrough (
     .ft_clk      (ft_clk),
@@ -278,6 +292,7 @@ module pce #(
     .ring_out_data     (ring_out_data),
     .clk               (clk),
     .core_reset        (core_reset),
+    .gate_reset        (gate_reset),
     .scan_en           (scan_en),
     .ingress_enable    (ingress_enable),
     .dram_base         (dram_base),
@@ -305,6 +320,7 @@ module pce #(
     .clk              (clk),
     .reset            (core_reset),
     .link_reset       (link_reset),
+    .gate_reset       (gate_reset),
     .scan_en          (scan_en),
     .ing_valid        (ing_valid),
     .ing_ready        (ing_ready),
@@ -502,6 +518,7 @@ module pce #(
     .clk           (clk),
     .reset         (core_reset),
     .link_reset    (link_reset),
+    .gate_reset    (gate_reset),
     .scan_en       (scan_en),
     .dram_base     (dram_base),
     .aw_valid      (aw_valid),
@@ -539,6 +556,7 @@ module pce #(
     .clk                (clk),
     .reset              (core_reset),
     .link_reset         (link_reset),
+    .gate_reset         (gate_reset),
     .scan_en            (scan_en),
     .dram_base          (dram_base),
     .ar_valid           (ar_valid),
@@ -581,6 +599,7 @@ module pce #(
     .clk                      (clk),
     .reset                    (core_reset),
     .link_reset               (link_reset),
+    .gate_reset               (gate_reset),
     .scan_en                  (scan_en),
     .drain_offer              (drain_offer),
     .drain_offer_context      (drain_offer_context),

@@ -8,6 +8,7 @@ module pce_drain
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    link_reset,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
 
   input  logic                    drain_offer,
@@ -88,6 +89,7 @@ module pce_drain
   logic                 edge_load;
   logic                 edge_loaded;
   logic                 edge_due;
+  logic                 edge_open;
   logic                 edge_free;
   logic [255:0]         edge_data;
 
@@ -269,9 +271,11 @@ module pce_drain
 
   // the gate sees only whether a beat is due, and drn_ready selects between the new beat and the held one,
   // because the ready input arrives too late for an early-clocked ICG
+  assign edge_open = gate_reset ? (position_now != 7'd0) : (fifo_count_now != 3'd0);
+
   pce_clock_gate u_edge_gate (
     .clk       (clk),
-    .enable    (edge_due),
+    .enable    (edge_open),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)

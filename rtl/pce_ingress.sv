@@ -8,6 +8,7 @@ module pce_ingress
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    link_reset,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
 
   input  logic                    ing_valid,
@@ -50,6 +51,9 @@ module pce_ingress
   output logic [255:0]            ingress_bus
 );
 
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = 256 / SLICE_BITS;
+
   logic [7:0]              position;
   logic                    discard;
   logic                    accept;
@@ -89,6 +93,10 @@ module pce_ingress
   logic                    header_fresh;
   logic                    line_shift;
   logic                    head_room;
+  logic                    head_drains;
+  logic                    header_wait;
+  logic                    header_stall;
+  logic                    edge_blocked;
   logic                    head_fill;
   logic                    head_short;
   logic                    head_synthetic;
@@ -123,7 +131,6 @@ module pce_ingress
   logic                    decided;
   logic [CONTEXT_BITS-1:0] decided_context;
   logic                    decided_drop;
-  logic                    header_ready;
   logic [CONTEXT_BITS-1:0] header_context;
   logic                    header_drop;
   logic [BANK_BITS-1:0]    next_bank;
@@ -200,10 +207,11 @@ module pce_ingress
     end
   end
 
+  // the gate reset also covers the link reset
   pce_clock_gate u_edge_gate (
     .clk       (clk),
     .enable    (edge_open),
-    .reset     (edge_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
@@ -236,14 +244,10 @@ module pce_ingress
     end
   end
 
-  always_ff @(posedge edge_clk)
-    if (edge_free)
-      edge_data <= skid_valid ? skid_data : ing_data;
-
   pce_clock_gate u_skid_gate (
     .clk       (clk),
     .enable    (skid_open),
-    .reset     (edge_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -277,12 +281,15 @@ module pce_ingress
   // line control
   assign header_in_line = (line1_valid && line1_first) || (line2_valid && line2_first) || (line3_valid && line3_first);
   assign head_fill = head_short && (head_beat != 7'd127) && !head_drop;
-  assign head_room = !head_valid || (head_done && !head_fill);
-  assign header_ready = decided || decision_done;
+  assign head_drains = head_done && !head_fill;
+  assign head_room = !head_valid || head_drains;
+  assign header_wait = line3_valid && line3_first && !decided;
+  assign header_stall = header_wait && !decision_done;
   assign header_context = decided ? decided_context : decision_context;
   assign header_drop = decided ? decided_drop : decision_drop;
-  assign line_shift = head_room && !(line3_valid && line3_first && !header_ready);
-  assign edge_take = line_shift && edge_valid && !(edge_first && header_in_line);
+  assign line_shift = head_room && !header_stall;
+  assign edge_blocked = edge_first && header_in_line;
+  assign edge_take = line_shift && edge_valid && !edge_blocked;
   assign head_synthetic = head_valid && head_done && head_fill;
 
   always_ff @(posedge clk) begin
@@ -290,7 +297,6 @@ module pce_ingress
       line1_valid <= 1'b0;
       line2_valid <= 1'b0;
       line3_valid <= 1'b0;
-      head_valid <= 1'b0;
       header_fresh <= 1'b0;
       decided <= 1'b0;
     end else begin
@@ -304,13 +310,20 @@ module pce_ingress
         line2_valid <= line1_valid;
         line3_valid <= line2_valid;
       end
-      if (head_synthetic)
-        head_valid <= 1'b1;
-      else if (line_shift)
-        head_valid <= line3_valid;
-      else if (head_done)
-        head_valid <= 1'b0;
     end
+  end
+
+  // kept apart from the select copies below, which have the same inputs
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_valid <= 1'b0;
+    else if (head_synthetic)
+      head_valid <= 1'b1;
+    else if (line_shift)
+      head_valid <= line3_valid;
+    else if (head_done)
+      head_valid <= 1'b0;
   end
 
   // header of the one burst between the edge and the decision
@@ -357,7 +370,7 @@ module pce_ingress
   pce_clock_gate u_line_gate (
     .clk       (clk),
     .enable    (line_open),
-    .reset     (reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
   );
@@ -389,14 +402,6 @@ module pce_ingress
       line3_short <= line2_short;
       line3_long <= line2_long;
       line3_beat <= line2_beat;
-    end
-  end
-
-  always_ff @(posedge line_clk) begin
-    if (line_shift) begin
-      line1_data <= edge_data;
-      line2_data <= line1_data;
-      line3_data <= line2_data;
     end
   end
 
@@ -458,9 +463,48 @@ module pce_ingress
     .gated_clk (head_clk)
   );
 
-  always_ff @(posedge head_clk)
-    if (line_shift)
-      head_data <= line3_data;
+  // data registers
+  // each 64-bit slice of a data register takes its own copy of the shift, because the shift comes late from
+  // the grant and the decision. Every copy rests on a kept copy of head_valid, so synthesis cannot merge them.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+
+    logic [4:0] copy_valid;
+    logic [4:0] shift;
+
+    for (genvar c = 0; c < 5; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (reset)
+          copy_valid[c] <= 1'b0;
+        else if (head_synthetic)
+          copy_valid[c] <= 1'b1;
+        else if (line_shift)
+          copy_valid[c] <= line3_valid;
+        else if (head_done)
+          copy_valid[c] <= 1'b0;
+      end
+
+      assign shift[c] = (!copy_valid[c] || head_drains) && !header_stall;
+    end
+
+    always_ff @(posedge edge_clk)
+      if (!edge_valid || (shift[0] && !edge_blocked))
+        edge_data[LOW +: SLICE_BITS] <= skid_valid ? skid_data[LOW +: SLICE_BITS] : ing_data[LOW +: SLICE_BITS];
+
+    always_ff @(posedge line_clk) begin
+      if (shift[1])
+        line1_data[LOW +: SLICE_BITS] <= edge_data[LOW +: SLICE_BITS];
+      if (shift[2])
+        line2_data[LOW +: SLICE_BITS] <= line1_data[LOW +: SLICE_BITS];
+      if (shift[3])
+        line3_data[LOW +: SLICE_BITS] <= line2_data[LOW +: SLICE_BITS];
+    end
+
+    always_ff @(posedge head_clk)
+      if (shift[4])
+        head_data[LOW +: SLICE_BITS] <= line3_data[LOW +: SLICE_BITS];
+  end
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module pce_refill
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    link_reset,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
   input  logic [22:0]             dram_base,
 
@@ -51,6 +52,9 @@ module pce_refill
   output logic                    quiet
 );
 
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = 256 / SLICE_BITS;
+
   logic [10:0]             r_owed;
   logic                    ar_load;
   logic                    ar_sent;
@@ -58,6 +62,7 @@ module pce_refill
   logic                    r_accept;
   logic                    r_push;
   logic                    r_open;
+  logic                    r_gate_open;
   logic                    r_seen;
   logic                    r_seen_error;
   logic [6:0]              r_beat;
@@ -69,6 +74,7 @@ module pce_refill
   logic [1:0]              edge_count_next;
   logic                    head_free;
   logic                    edge_to_head;
+  logic                    edge_to_head_ready;
   logic                    stage_to_head;
   logic                    head_load;
   logic                    head_source;
@@ -95,8 +101,6 @@ module pce_refill
 
   logic                    edge_head_clk;
   logic                    edge_tail_clk;
-  logic                    edge_head_load;
-  logic                    edge_tail_load;
   logic                    head_clk;
   logic                    bus5_clk;
   logic                    bus6_clk;
@@ -167,7 +171,8 @@ module pce_refill
   assign head_free = !head_valid || head_granted;
   assign head_source = stage_holding || ((edge_count != 2'd0) && (stage_count == 7'd0) && !stage_write);
   assign stage_to_head = stage_holding && head_free;
-  assign edge_to_head = (edge_count != 2'd0) && (stage_count == 7'd0) && !stage_holding && !stage_write && head_free;
+  assign edge_to_head_ready = (edge_count != 2'd0) && (stage_count == 7'd0) && !stage_holding && !stage_write;
+  assign edge_to_head = edge_to_head_ready && head_free;
   assign edge_pop = edge_to_head || stage_write;
   assign edge_count_next = edge_count + 2'(r_push) - 2'(edge_pop);
   assign head_load = edge_to_head || stage_to_head;
@@ -191,7 +196,6 @@ module pce_refill
       stage_holding <= 1'b0;
       edge_full_last <= 1'b0;
       last_write <= 1'b0;
-      head_valid <= 1'b0;
       head_beat <= 7'd127;
       head_context <= '0;
       head_bank <= '0;
@@ -211,7 +215,6 @@ module pce_refill
       if (stage_write || stage_read)
         last_write <= stage_write;
       if (head_load) begin
-        head_valid <= 1'b1;
         head_beat <= head_beat + 7'd1;
         if (head_beat == 7'd127) begin
           head_context <= merge_context;
@@ -221,10 +224,19 @@ module pce_refill
           head_bank <= next_bank;
           head_row <= next_row;
         end
-      end else if (head_granted) begin
-        head_valid <= 1'b0;
       end
     end
+  end
+
+  // kept apart from the select copies below, which have the same inputs
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= 1'b1;
+    else if (head_granted)
+      head_valid <= 1'b0;
   end
 
   always_comb begin
@@ -241,12 +253,11 @@ module pce_refill
   // for an early-clocked ICG, so the registered rready stands in for the push and a slot may take a beat
   // that was not sent, but only when that slot is left empty
   assign r_open = axi_rready && !reset;
-  assign edge_head_load = (edge_pop && edge_count == 2'd2) || (r_open && (edge_count == 2'd0 || (edge_count == 2'd1 && edge_pop)));
-  assign edge_tail_load = r_open && ((edge_count == 2'd1 && !edge_pop) || (edge_count == 2'd2 && edge_pop));
+  assign r_gate_open = axi_rready && !gate_reset;
 
   pce_clock_gate u_edge_head_gate (
     .clk       (clk),
-    .enable    (r_open || edge_count == 2'd2),
+    .enable    (r_gate_open || edge_count == 2'd2),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_head_clk)
@@ -254,19 +265,11 @@ module pce_refill
 
   pce_clock_gate u_edge_tail_gate (
     .clk       (clk),
-    .enable    (r_open && edge_count != 2'd0),
+    .enable    (r_gate_open && edge_count != 2'd0),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (edge_tail_clk)
   );
-
-  always_ff @(posedge edge_head_clk)
-    if (edge_head_load)
-      edge_head <= (edge_count == 2'd2) ? edge_tail : axi_rdata;
-
-  always_ff @(posedge edge_tail_clk)
-    if (edge_tail_load)
-      edge_tail <= axi_rdata;
 
   // the merge grant is too late for an early-clocked ICG, so the gate opens whenever a beat waits for
   // the head and the load itself selects between the new beat and the held one
@@ -278,9 +281,46 @@ module pce_refill
     .gated_clk (head_clk)
   );
 
-  always_ff @(posedge head_clk)
-    if (head_load)
-      head_data <= stage_holding ? stage_read_data : edge_head;
+  // data registers
+  // each 64-bit slice of the edge and head registers takes its own copy of the pop and load selects, because
+  // the merge grant comes late. Every copy rests on a kept copy of head_valid, so synthesis cannot merge them.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+
+    logic [2:0] copy_valid;
+    logic [2:0] free;
+    logic       pop_head;
+    logic       pop_tail;
+
+    for (genvar c = 0; c < 3; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (reset)
+          copy_valid[c] <= 1'b0;
+        else if (head_load)
+          copy_valid[c] <= 1'b1;
+        else if (head_granted)
+          copy_valid[c] <= 1'b0;
+      end
+
+      assign free[c] = !copy_valid[c] || head_granted;
+    end
+
+    assign pop_head = (edge_to_head_ready && free[0]) || stage_write;
+    assign pop_tail = (edge_to_head_ready && free[1]) || stage_write;
+
+    always_ff @(posedge edge_head_clk)
+      if ((pop_head && edge_count == 2'd2) || (r_open && (edge_count == 2'd0 || (edge_count == 2'd1 && pop_head))))
+        edge_head[LOW +: SLICE_BITS] <= (edge_count == 2'd2) ? edge_tail[LOW +: SLICE_BITS] : axi_rdata[LOW +: SLICE_BITS];
+
+    always_ff @(posedge edge_tail_clk)
+      if (r_open && ((edge_count == 2'd1 && !pop_tail) || (edge_count == 2'd2 && pop_tail)))
+        edge_tail[LOW +: SLICE_BITS] <= axi_rdata[LOW +: SLICE_BITS];
+
+    always_ff @(posedge head_clk)
+      if (head_source && free[2])
+        head_data[LOW +: SLICE_BITS] <= stage_holding ? stage_read_data[LOW +: SLICE_BITS] : edge_head[LOW +: SLICE_BITS];
+  end
 
   // data follows its op to the xor three cycles after issue
   always_ff @(posedge clk) begin

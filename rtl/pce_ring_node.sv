@@ -10,6 +10,7 @@ module pce_ring_node #(
 
   input logic clk,
   input logic core_reset,
+  input logic gate_reset,
   input logic scan_en,
   output logic ingress_enable,
   output logic [22:0] dram_base,
@@ -395,7 +396,7 @@ module pce_ring_node #(
   pce_clock_gate u_access_gate (
     .clk       (clk),
     .enable    (access_start),
-    .reset     (core_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (access_clk)
   );
@@ -454,7 +455,7 @@ module pce_ring_node #(
   pce_clock_gate u_base_gate (
     .clk       (clk),
     .enable    (write_base),
-    .reset     (core_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (base_clk)
   );
@@ -473,7 +474,7 @@ module pce_ring_node #(
   pce_clock_gate u_count_gate (
     .clk       (clk),
     .enable    (write_count || event_reject),
-    .reset     (core_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -517,7 +518,7 @@ module pce_ring_node #(
   pce_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (access_done),
-    .reset     (core_reset),
+    .reset     (gate_reset),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -2,6 +2,7 @@ module pce_spill (
   input  logic         clk,
   input  logic         reset,
   input  logic         link_reset,
+  input  logic         gate_reset,
   input  logic         scan_en,
   input  logic [22:0]  dram_base,
 
@@ -48,6 +49,7 @@ module pce_spill (
   logic         aw_sent;
   logic         w_load;
   logic         w_due;
+  logic         w_open;
   logic         w_free;
   logic         w_sent;
   logic         b_accept;
@@ -144,9 +146,12 @@ module pce_spill (
 
   // axi_wready selects the held beat instead of gating the clock, because it arrives too late for an
   // early-clocked ICG
+  // the gate opens on the same condition, with the gate reset in place of the core reset
+  assign w_open = (w_owed_now != 11'd0) && (gate_reset || skid_count_now != 2'd0);
+
   pce_clock_gate u_w_gate (
     .clk       (clk),
-    .enable    (w_due),
+    .enable    (w_open),
     .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (w_clk)
