@@ -257,7 +257,10 @@ while the request is high. The feed-through never meets the other clocks.
 
 Each reset is synchronized by ``pce_reset_sync`` in its own domain, and every flop has a synchronous reset
 because the ASAP7 scan flop has no asynchronous reset pin. The clock gate wrapper ORs the synchronized
-reset into its enable, so a gated register group still receives clocks and clears in reset. The ``clk``
+reset into its enable, so a gated register group still receives clocks and clears in reset. In the ``clk``
+domain the gates take a copy of the core reset from a register of their own, equal to the core reset in
+every cycle, because a gate is clocked well ahead of its registers and cannot wait for the reset's buffer
+tree across the whole domain. The ``clk``
 domain has two synchronized resets. The link reset clears the AXI edge with its owed counts, the ingress
 in-burst flag and the drain edge's chunk position. The core reset, for everything else, is the OR of the
 synchronized ``rst_n``, the link reset, and the condition that the AXI edge still owes transfers or a cut
