@@ -16,8 +16,9 @@ detailed_route \
 set violations [drt::detailed_route_num_drvs]
 
 # filler
-# plain filler only, since a decap placed after routing can land its M1 too close to a routed wire
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# plain filler only, since a decap placed after routing can land its M1 too close to a routed wire. Each flavor
+# needs its own, because the filler next to a cell must carry the same implant
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

@@ -131,7 +131,7 @@ if {$needs_repair} {
     set violations [drt::detailed_route_num_drvs]
 
     # filler
-    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
     global_connect
     check_placement -verbose
 } else {

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$fillers == 0} {
-    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 }
 global_connect
 check_placement -verbose
@@ -56,6 +56,11 @@ write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 write_sdc -no_timestamp $out_dir/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $out_dir/6_final.lef
+
+# picture
+save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
+    $report_dir/final.png
 
 # gds
 # the cells take their layout from the library's gds, and the srams, which have none, stay empty
