@@ -60,7 +60,7 @@ write_abstract_lef -bloat_occupied_layers $out_dir/6_final.lef
 # picture
 save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
-    $report_dir/final.png
+    -display_option [list "Instances/Physical/Fill cell" false] $report_dir/final.png
 
 # gds
 # the cells take their layout from the library's gds, and the srams, which have none, stay empty
