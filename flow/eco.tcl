@@ -16,35 +16,13 @@ read_parasitics $spef
 set ::clock_tree_built 1
 read_constraints
 read_parasitics $spef
-timing_summary 8_eco_before_repair
 
-# setup repair in place
-# cells on failing paths are swapped to SLVT, which has the same footprint and pins, so the routed wires stay valid.
-# Buffering inside an incremental global route stopped with GRT-0703 on this block, so buffers and hold repair wait for
-# the next round of the flow rather than an ECO.
-set swapped 0
-if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
-    est::set_parasitics_src placement
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-    repair_timing -setup -setup_margin 0 -sequence vt_swap -max_iterations 30
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            error "eco: $name was added, which the routed block cannot take"
-        }
-        if {[dict get $before $name] ne [[$inst getMaster] getName]} {
-            incr swapped
-        }
-    }
-    read_parasitics $spef
-}
-puts "eco: $swapped cells swapped"
+# repair
+# no repair is made on the routed block yet. Buffering inside an incremental global route stopped with GRT-0703, and
+# repair_timing with the vt_swap sequence alone crashed, so the stage writes the routed block with its timing as it is.
 
 # reports
 timing_summary 8_eco
-write_report $report_dir/8_eco.txt [list "cells swapped $swapped"]
+write_report $report_dir/8_eco.txt [list "repairs 0"]
 
 write_db $out_dir/8_eco.odb

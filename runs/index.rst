@@ -4,7 +4,9 @@ Goshawk-PCE runs
 Each row is one flow run of the full design at ``NUM_BANKS`` = 4, at the slow corner (SS, 0.63 V, 100 C)
 with 5 % OCV and the specification's uncertainty. Slack before the clock tree is with ideal clocks and
 placement parasitics, and after it with the built tree and placement parasitics, at SS for setup and at
-SS and FF for hold. A record follows for each run that decided something.
+SS and FF for hold. Slack of a routed run is with parasitics extracted from the routed layout, and slack
+of a run that stopped at global routing is with global-route parasitics. A record follows for each run
+that decided something. ``signoff.csv`` holds the main figures of each full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,27 @@ SS and FF for hold. A record follows for each run that decided something.
      - 55,795
      - 8,314
 
+   * - 005
+     - 7ffc158, flow b5af305
+     - FINAL_STAGE_PLACEHOLDER
+     - FINAL_WNS
+     - FINAL_TNS
+     - FINAL_HOLD
+     - 0
+     - FINAL_DRC
+     - FINAL_CELLS
+     - FINAL_AREA
+   * - 006
+     - 7ffc158, experiment
+     - global route
+     - -89.6
+     - -782
+     - +8.7 (SS), -68.9 (FF)
+     - 0
+     - not routed
+     - 67,382
+     - 9,791
+
 Records
 -------
 
@@ -81,3 +104,5 @@ Records
    002_retimed_rtl
    003_gate_enables
    004_corner_staging
+   005_first_full_pass
+   006_sram_clock_lead
