@@ -75,14 +75,14 @@ that decided something. ``signoff.csv`` holds the main figures of each full sign
 
    * - 005
      - 7ffc158, flow b5af305
-     - FINAL_STAGE_PLACEHOLDER
-     - FINAL_WNS
-     - FINAL_TNS
-     - FINAL_HOLD
+     - GDS and full sign-off (FAIL)
+     - -55.9
+     - -880
+     - +9.8 (SS), -12.0 (FF)
      - 0
-     - FINAL_DRC
-     - FINAL_CELLS
-     - FINAL_AREA
+     - 0 (router), drc check passes
+     - 69,571
+     - 10,015
    * - 006
      - 7ffc158, experiment
      - global route
