@@ -27,6 +27,14 @@ foreach lib [concat $lvt_libs [list $rvt_seq_lib] $macro_libs] {
 read_slang -D SYNTHESIS --top pce -G NUM_BANKS=$num_banks {*}$::env(RTL_FILES)
 hierarchy -check -top pce
 
+# unpacked arrays become registers at once, one wire a word, before the coarse memory passes can merge words into
+# wider ones: each flop then carries the name of its word and bit as the RTL writes it (name[word][bit]), which the
+# comparison of the final netlist with the RTL needs to pair registers
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # coarse, then flat fine-grained
 synth -top pce -run :fine
 flatten
