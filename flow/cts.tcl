@@ -92,6 +92,82 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+# srams by measured arrival
+# hung above their nearest leaf, the bank srams still arrived 46 to 71 ps after the mean register, and each sram
+# input needs some 50 ps of hold, which took most of 8,633 hold buffers. Each sram buffer is tried one and two
+# levels higher on the tree, and keeps the net whose arrival at the slow corner comes nearest to 10 ps ahead of the
+# mean, provided that net's driver lies within 160 um.
+set sram_lead 10e-12
+set sram_reach [expr {160 * $dbu}]
+proc core_clock_entry {arrivals} {
+    dict for {clock entry} $arrivals {
+        if {[get_name [get_clocks $clock]] eq "clk"} {
+            return $entry
+        }
+    }
+    error "no arrival of clk in '$arrivals'"
+}
+set register_times {}
+dict for {pin pin_times} [core_clock_entry [::clock_arrival::latencies [::clock_arrival::macros]]] {
+    lappend register_times [dict get $pin_times SS]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set sram_buffers {}
+foreach entry $sram_clocks {
+    lappend sram_buffers [[[[lindex $entry 0] getNet] getFirstOutput] getInst]
+}
+proc sram_arrival {buffer} {
+    sta::worst_slack_scene [sta::find_scene SS] max
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            set pin [get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name == clk"]
+            return [dict get [core_clock_entry [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] SS]
+        }
+    }
+    error "sram buffer [$buffer getName] drives no sram"
+}
+set candidates [dict create]
+for {set level 0} {$level < 3} {incr level} {
+    foreach buffer $sram_buffers {
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        dict lappend candidates [$buffer getName] [list $net [expr {abs([sram_arrival $buffer] - $register_mean + $sram_lead)}]]
+        if {$level == 2} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        set upper_driver [$upper getFirstOutput]
+        if {$upper_driver eq "NULL"} {
+            continue
+        }
+        lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $sram_reach} {
+            continue
+        }
+        $input disconnect
+        $input connect $upper
+    }
+    estimate_parasitics -placement
+    read_constraints
+}
+foreach buffer $sram_buffers {
+    set best [lindex [lsort -real -index 1 [dict get $candidates [$buffer getName]]] 0]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $best 0]
+}
+estimate_parasitics -placement
+read_constraints
+foreach buffer $sram_buffers {
+    puts [format "%s from %s, %.1f ps from the mean register" [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
+        [expr {([sram_arrival $buffer] - $register_mean) * 1e12}]]
+}
+
 report_cts -out_file $report_dir/5_cts_tree.txt
 timing_summary 5_cts_before_repair
 

@@ -4,8 +4,10 @@ source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/reports.tcl
 
 # layers
-# M1 holds the cell pins and rails, and nothing is routed above M7
-set_routing_layers -signal M2-M7 -clock M2-M7
+# M1 holds the cell pins and rails, and nothing is routed above M7. Clock nets stay on M5 to M7, which run over the
+# macros: on M2 to M7 the feed-through tree detoured round the bank macros below M5, and its skew grew from 70 ps
+# after the tree to 249 ps after global routing, against 113 ps with the clock on M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # capacity kept back per layer
 # M2 and M3 carry the pin escapes, so the router plans on half and three quarters of them. The grid straps on
