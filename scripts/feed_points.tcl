@@ -9,8 +9,13 @@ set core [$block getCoreArea]
 set output [file normalize [file dirname [info script]]/../signoff/pce.sources.toml]
 
 # bump sites
-# the bumps stand on a 40 um grid centred on the core, one per 40 um tile, with VDD and VSS alternating in both directions
+# the bumps stand on a 40 um grid centred on the core, one per 40 um tile, with VDD and VSS alternating in both directions.
+# A bump lands on a pad above M7 that joins every M7 strap of its net beneath it through vias. The pad is taken as
+# 10 um square, a quarter of the pitch and well under the 20 um or so of a bump at this pitch, and each strap of
+# the bump's net that runs under it is fed at three points along the pad, 4 um apart.
 set bump_pitch 40.0
+set pad_side 10.0
+set pad_offsets {-4.0 0.0 4.0}
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
@@ -34,33 +39,32 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# one point per site, on the nearest strap of its net
+# points on every strap of the site's net under its pad
 set points [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$core_bottom + $core_height / 2.0 + ($row - ($rows - 1) / 2.0) * $bump_pitch}]
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$core_left + $core_width / 2.0 + ($column - ($columns - 1) / 2.0) * $bump_pitch}]
         set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
-        set site_x [expr {round($x * $dbu)}]
-        set site_y [expr {round($y * $dbu)}]
-        set best {}
-        set best_distance inf
+        set fed {}
         foreach strap [dict get $straps $net_name] {
             lassign $strap strap_x strap_bottom strap_top
-            if {$site_y < $strap_bottom || $site_y > $strap_top} {
+            if {abs(double($strap_x) / $dbu - $x) > $pad_side / 2.0} {
                 continue
             }
-            set distance [expr {abs($strap_x - $site_x)}]
-            if {$distance < $best_distance} {
-                set best $strap_x
-                set best_distance $distance
+            foreach offset $pad_offsets {
+                set point_y [expr {round(($y + $offset) * $dbu)}]
+                if {$point_y < $strap_bottom || $point_y > $strap_top} {
+                    continue
+                }
+                dict lappend points $net_name [format {["M7", %.3f, %.3f]} [expr {double($strap_x) / $dbu}] [expr {double($point_y) / $dbu}]]
             }
+            lappend fed [format %.3f [expr {double($strap_x) / $dbu}]]
         }
-        if {$best eq ""} {
-            error [format "no %s strap on M7 passes the bump site at (%.2f, %.2f)" $net_name $x $y]
+        if {[llength $fed] == 0} {
+            error [format "no %s strap on M7 runs under the bump pad at (%.2f, %.2f)" $net_name $x $y]
         }
-        dict lappend points $net_name [format {["M7", %.3f, %.3f]} [expr {double($best) / $dbu}] [expr {double($site_y) / $dbu}]]
-        puts [format "%s bump at (%7.2f, %7.2f) feeds the strap at x %7.3f" $net_name $x $y [expr {double($best) / $dbu}]]
+        puts [format "%s bump at (%7.2f, %7.2f) feeds the straps at x %s" $net_name $x $y [join $fed ", "]]
     }
 }
 
@@ -77,4 +81,4 @@ foreach net_name {VDD VSS} {
 }
 close $channel
 file rename -force $output.tmp $output
-puts "[llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points written to $output"
+puts "[expr {$rows * $columns}] bumps: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points written to $output"
