@@ -165,7 +165,10 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid takes power only at feed points on M7 at a
 40 um pitch, VDD and VSS alternating, over the whole block including the macros. The chip places a bump
 or a connection of its own grid on every feed point and routes nothing over the block, since the product
-has no M8 or M9. The block's limit is a static IR drop of 3 % per rail measured from its feed points, and the
+has no M8 or M9. Each bump is taken to land on a pad of at least 10 um square that reaches, through vias,
+every M7 strap of its rail beneath it (two straps at the 5.12 um pair pitch), and the IR analysis feeds each
+of those straps at three points 4 um apart. A connection that reaches only one strap a bump raises the
+block's own drop to about 4 % (run 005). The block's limit is a static IR drop of 3 % per rail measured from its feed points, and the
 drop of the chip's supply up to those points adds to it, so the chip's share of the limit must be budgeted
 separately. For IR analysis the macros draw 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and
 0.5 mW for the ``fakeram_32x46`` at full access rate. The logic power from the workload run is pending.

@@ -549,7 +549,10 @@ A 256x128 macro at full access rate draws 4 mW, about 5.7 mA at 0.7 V. Fed by M5
 84 um height it would drop about 44 mV against a budget of 21 mV (3 % of 0.7 V). A mesh at about 15 % of
 tracks per rail drops about 2 % by hand estimate, which is why the straps stay near the cap. The static
 IR figure of record is the sign-off run with the feed points on M7, and the track-usage report gives the
-strap share. Both are pending.
+strap share. A bump's pad, taken as 10 um square, covers two M7 straps of its rail, and each is fed at three
+points along the pad. With one point a bump, the run 005 layout dropped 3.98 % on VDD and 4.33 % on VSS.
+With the pad, the same layout dropped 1.98 % and 2.01 %, so most of the drop lies in the spreading from a
+single point into one 0.544 um strap rather than in the mesh.
 
 .. list-table::
    :header-rows: 1

@@ -149,34 +149,37 @@ them.
 Sign-off
 --------
 
-``make signoff`` ran the own checks and then ``signoff run signoff/pce.toml -j 8 --record``.
+``make signoff`` ran the own checks and then ``signoff run signoff/pce.toml -j 8 --record``. The first
+sign-off run was stopped after an hour, before the timing audits had ended. The whole run was then repeated
+on the same databases and took 93 minutes, most of them in the exhaustive path audits of the exceptions
+and clocks checks. Its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   PASS  size, design, structure, bench, crossings, coverage, equiv, grid, placement, lvs, parasitics,
-         corners, power, macros, gatesim, drc, routing, mutants
-   FAIL  electrical  slew/func/SS: 185 pins over; worst clkbuf_leaf_6_ft_clk/A 0.5833 ns (at most 0.32)
-   FAIL  slack       setup/func/SS: -0.056667 ns, 59 of 24129 endpoints miss
+   SIGNOFF FAIL pce (not signed off): 22 passed; failed: clocks; open: rtl, ir, slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  size, design, structure, bench, equiv, crossings, coverage, placement, grid, lvs, parasitics,
+         corners, power, macros, gatesim, routing, drc, mutants, exceptions, constrained, sdc, goals
+   OPEN  electrical  slew/func/SS: 185 pins over; worst clkbuf_leaf_6_ft_clk/A 0.5833 ns (at most 0.32)
+   OPEN  slack       setup/func/SS: -0.056667 ns, 59 of 24129 endpoints miss
                      output_setup/func/SS: -0.048882 ns, ft_out_data[124]_reg/QN to ft_out_data[124]
                      hold/func/FF and hold/shift/FF: -0.012002 ns, ft_out_data[258]_reg/QN to ft_out_data[147]_reg/SI
                      output_hold/func/FF and output_hold/shift/FF: -0.001759 ns, ft_out_data[222]
-   FAIL  ir          drop/VDD: 3.9751 % (at most 3), drop/VSS: 4.3297 % (at most 3)
-   N/A   antenna (no antenna rules in the kit), frozen, rebuilt
-   FAIL  rtl         outputs: 31 of 1036 outputs differ from the RTL: axi_wstrb[1] and 30 more
-                     registers: 2946 of 11127 registers' next states differ from the RTL
+   OPEN  ir          drop/VDD: 3.9751 % (at most 3), drop/VSS: 4.3297 % (at most 3)
+   OPEN  rtl         31 of 1036 outputs and 3346 of 11119 registers' next states differ from the RTL
+   FAIL  clocks      port_skew/func/SS/ft_clk: 0.13466 ns (at most 0.05), 158 of 273 port registers over
+                     port_skew/func/SS/clk: 0.051231 ns (at most 0.04545), 8 of 1784 port registers over
+                     slew/func/TT: 67.969 ps (at most 60), ft_out_data[0]_reg/CLK
 
-The checks clocks, sdc, constrained, exceptions, goals and record had not reported when these records
-were written, about an hour into the sign-off run, so the run's verdict line and ``runs/signoff.csv``
-are not in this commit. With electrical, slack, ir and rtl failing and no row for them in the pending
-list that the run read, the verdict cannot be better than FAIL. The rtl failure is not explained yet:
-the final netlist passes equiv against the synthesized one and gatesim runs the bench on both netlists
-without a miss.
-
-The failures group into four classes. Timing and slew come from the ``ft_clk`` tree after routing: the
-net of ``clkbuf_1_1_0_ft_clk`` reaches its far leaf buffers with a 0.58 ns slew, which the tree builder's
-M5 estimate did not show, and the ECO stage could not add a buffer. The IR drop exceeds 3 % with 15 feed
-points a supply on the 40 um bump grid. The own targets miss the clock skew and insertion of ``clk`` and
-``ft_clk``. The rtl comparison is the fourth, still unexplained. DRC ran on 99 of the die's 494 windows, as the sign-off tool samples them, and LVS traced the
+The failures group into five classes. Timing, slew and the clocks check come from the ``ft_clk`` tree after
+routing: the net of ``clkbuf_1_1_0_ft_clk`` reaches its far leaf buffers with a 0.58 ns slew, which the
+tree builder's M5 estimate did not show, and the ECO stage could not add a buffer. The IR drop exceeds 3 %
+with one feed point a bump on the 40 um grid. The own targets miss the clock skew and insertion of ``clk``
+and ``ft_clk``. The rtl comparison found no partner for 148 RTL registers, all words of unpacked arrays
+(``u_directory.count``, ``u_directory.burst_end_context`` and others). Synthesis had merged the words of
+each array into one wide register before naming the flops, so 130 flops were named only by number and others
+after the wrong word, and every next state that reads them could not be paired. DRC ran on 99 of the die's 494 windows, as the sign-off tool samples them, and LVS traced the
 metal to the cells' pins, since the kit has no LVS deck. The SRAMs have no layout and stand as their LEF
 pins in both.
 
