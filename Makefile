@@ -23,11 +23,11 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit
 
-# A stage is redone when the content of its inputs changes: each stamp holds a hash of the inputs, and is rewritten
-# only when that hash differs, so dates alone never trigger a rerun.
+# A stage is redone when the content of its inputs changes: each stamp holds a hash of the inputs' contents, without
+# their paths, and is rewritten only when that hash differs, so neither dates nor the checkout's folder trigger a rerun.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(1)"; sha256sum $(2); } | sha256sum > $@.new
+	@{ echo "$(1)"; sha256sum $(2) | cut -d ' ' -f 1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
