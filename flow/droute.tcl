@@ -2,8 +2,9 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# runs repeat exactly only at a fixed thread count
-set_thread_count 8
+# runs repeat exactly only at a fixed thread count. Detailed routing is most of the flow's time and runs alone,
+# so it takes 14 of the machine's 15 cores
+set_thread_count 14
 
 read_db $out_dir/6_grt.odb
 
