@@ -283,7 +283,9 @@ that mean. Each tree is held to a skew of at most 5 % and an insertion delay of 
 (``clk`` 45 ps and 273 ps, ``ft_clk`` 50 ps and 300 ps, ``ring_clk`` 250 ps and 1500 ps). With 5 % OCV on a
 fully unshared tree of 30 % of the period, the derate costs at most 3 % of the period, so skew and derate
 together stay within 8 %. The constraints are read again after the tree is built, so the port budgets
-follow it.
+follow it. Clock nets are routed on M5 to M7 only. Those layers pass over the macros, so a clock net never
+detours round a bank pair below M5, which in run 005 had tripled the ``ft_clk`` skew between the tree and
+global routing.
 
 Test
 ~~~~
