@@ -93,6 +93,16 @@ that decided something. ``signoff.csv`` holds the main figures of each full sign
      - not routed
      - 67,382
      - 9,791
+   * - 007
+     - f3cbebb
+     - GDS and sign-off
+     - -27.0
+     - -587
+     - +4.0 (SS), -4.0 (FF)
+     - 0
+     - 0 (router)
+     - 67,911
+     - 9,838
 
 Records
 -------
@@ -106,3 +116,4 @@ Records
    004_corner_staging
    005_first_full_pass
    006_sram_clock_lead
+   007_clock_routing_and_names
