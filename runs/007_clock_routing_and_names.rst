@@ -189,3 +189,59 @@ cell on a failing hold path.
 Every ``ft_clk`` path now meets timing, with 30.1 ps left on the worst feed-through output. The bank SRAMs
 are clocked 55 to 64 ps after the mean register in the routed block, and the directory, spill and refill
 SRAMs 4 to 14 ps after it.
+
+Sign-off
+--------
+
+Own checks: four-state (no unknown control output in 5,803 cycles), latency (8 cycles), floorplan and scan
+shift (26 chains, longest 448 flops, on the final database) passed. The targets check passed utilization
+(47.0 % at floorplan), outline (1.3334), SLVT share (3.3 %), strap usage (M5 26.6 %, M6 29.6 %, M7 27.6 %)
+and no GDS above M7. It met the ``ft_clk`` insertion (215.8 ps against 300) and missed ``clk`` insertion
+(475.3 ps against 273), ``clk`` skew (148.7 ps against 45) and ``ft_clk`` skew (63.4 ps against 50).
+
+``signoff run signoff/pce.toml -j 8 --record`` read the pending list of run 005, so rows whose item now
+passes are reported as failures of their own ("nothing fails under the pending row").
+
+.. code-block:: text
+
+   SIGNOFF FAIL pce (not signed off): 22 passed; failed: rtl, routing, slack, clocks; open: electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   FAIL  rtl       only its pending row: nothing fails under pce:rtl
+   FAIL  clocks    only its pending rows: nothing fails under port_skew/* and slew/*
+   FAIL  routing   rules/Corner_Spacing/M4: 1 marker, _10888_ and net11526 at 68.388 9.636 um
+   FAIL  slack     setup/func/SS: -0.029819 ns, axi_arready to axi_araddr[29]_reg/D, 36 of 24073 endpoints
+                   hold/func/FF and hold/shift/FF: -0.004017 ns, g_bank[0].u_bank.stage5_row[1]_reg/QN
+                   to g_bank[0].u_bank.u_low.u_macro/addr_in[1], 9 endpoints
+                   three stale rows of run 005 (output setup and output hold now pass)
+   OPEN  electrical  slew/func/SS: 300 pins over; worst _61443_/A 0.9063 ns (at most 0.32)
+   PASS  size, design, structure, bench, coverage, crossings, equiv, placement, lvs, parasitics, corners,
+         power, grid, gatesim, ir, macros, drc, mutants, exceptions, constrained, sdc, goals
+
+The rtl check, which failed on run 005, passes on the final netlist; five of 36,366 compare points rest
+on random cycles. IR drop passes with the pad feed points. The feed-through outputs and every ``ft_clk``
+path now meet timing. What is left:
+
+- setup at SS: -29.8 ps on 36 endpoints, all ``axi_arready`` into the read address registers;
+- hold at FF: -4.0 ps on 9 endpoints, SRAM inputs and a few register pairs of the refill and ingress buses;
+- slew: 300 pins at SS, worst on the buffered ``test_mode`` net (0.91 ns), which the flow holds at 0 by case
+  analysis and so never repairs, then the ``rst_n`` net, scan inputs at the end of long chain wires and long
+  register outputs;
+- routing: one corner spacing marker on M4 that the router did not report.
+
+The clocks check passes every item of its own: the port registers' skew and the clock slew that failed in
+run 005 are met. The sign-off run took 108 minutes, most of it in the exhaustive path audits. Its figures
+are in ``runs/signoff.csv``. The pending list now holds this run's misses, and the verdict with it would be
+OPEN on these databases. That was not run again before these records were written.
+
+What to fix next
+----------------
+
+The ``axi_arready`` path needs a change in the RTL or its budget: the ready input passes three OR4 levels of
+the request arbitration before it selects the next address, so registering the selection or moving the ready
+to the last mux level, with a report of this run as its reason, would remove the only setup class left. The
+read address registers' clocks should also move to the mean. The slew misses need the ``test_mode`` and
+reset nets repaired with their case analysis lifted, as ``scan_en`` already is, and a larger slew margin at
+global route, since 64 misses there became 300 after routing. The SRAM hold misses of 4 ps and the corner
+spacing marker need an ECO that inserts delay cells and reroutes the touched nets, which the stage cannot
+do yet.
