@@ -6,7 +6,7 @@ with 5 % OCV and the specification's uncertainty. Slack before the clock tree is
 placement parasitics, and after it with the built tree and placement parasitics, at SS for setup and at
 SS and FF for hold. Slack of a routed run is with parasitics extracted from the routed layout, and slack
 of a run that stopped at global routing is with global-route parasitics. A record follows for each run
-that decided something. ``signoff.csv`` holds the main figures of each full sign-off run.
+that decided something. ``signoff.csv`` holds the main figures of the latest full sign-off run, and earlier ones stand in its history.
 
 .. list-table::
    :header-rows: 1
