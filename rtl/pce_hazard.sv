@@ -50,6 +50,7 @@ module pce_hazard #(
   logic [3:0]              r_pointer;
   logic [3:0]              merge_pointer;
   logic                    spill_conflict;
+  logic                    ar_ready;
 
   assign spill_used = spill_tail - b_pointer;
   assign spill_space = (spill_used != 4'd8);
@@ -74,11 +75,24 @@ module pce_hazard #(
   end
 
   assign refill_space = ((refill_tail - merge_pointer) != 4'd8);
-  assign ar_valid = (ar_pointer != refill_tail) && !spill_conflict;
-  assign ar_entry = refill_entry[ar_pointer[2:0]];
-  assign ar_burst = ar_half;
+  assign ar_ready = (ar_pointer != refill_tail) && !spill_conflict;
   assign r_entry = refill_entry[r_pointer[2:0]];
   assign merge_context = refill_context[merge_pointer[2:0]];
+
+  // next read request, registered a cycle ahead so that axi_arready only enables the address register
+  // a take clears it for one cycle, because the pointer moves at the end of the take cycle; a spill is never pushed
+  // for an entry whose refill is queued, since such a context cannot be the victim
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ar_valid <= 1'b0;
+      ar_entry <= '0;
+      ar_burst <= 1'b0;
+    end else begin
+      ar_valid <= ar_ready && !ar_take;
+      ar_entry <= refill_entry[ar_pointer[2:0]];
+      ar_burst <= ar_half;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
