@@ -42,8 +42,9 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # the flow times the scan paths in the functional session, so scan_en is freed after each read and the shift
-# paths get their hold repair at functional skew
+# paths get their hold repair at functional skew. test_mode is freed too, because a net held by case analysis
+# carries no slew, so its buffers and the reset bypass nets that it selects were never repaired (run 007).
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
