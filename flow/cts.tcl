@@ -85,6 +85,18 @@ foreach entry $sram_clocks {
         -buffer_name clkbuf_sram_$sram -net_name clknet_sram_$sram
     puts "$sram clock from [$feed getName]"
 }
+
+# root buffers at the clock pins
+# the tree builder puts each root near the centre of its sinks, so the clk port drove 150 um of wire to it, with
+# 107 ps of delay and a 208 ps slew at the root in run 007. A buffer beside the pin takes that wire and cut the
+# mean clk insertion by 67 ps at SS on run 007's tree (35 ps on ft_clk). ring_clk's tree already starts at its pin.
+foreach clock {clk ft_clk} {
+    set box [[$block findBTerm $clock] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {[$box yMin] / double($dbu) - 3.0}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $clock -location [list $pin_x $pin_y] \
+        -buffer_name clkbuf_pin_$clock -net_name clknet_pin_$clock
+}
 global_connect
 
 # port budgets from the built tree
