@@ -201,3 +201,48 @@ flow.
 
 The seven-layer technology LEF, RC set-up and layer map are derived from the installed kit by the flow's
 kit set-up step and are not part of the hand-off.
+
+Seven-layer set-up
+------------------
+
+The product has no M8 or M9, so the block is built on a seven-layer stack that is derived from the installed
+ASAP7 kit and flow platform at build time. ``make kit`` runs ``flow/kit.tcl`` and writes the four files of
+the set-up into ``build/kit``, and runs it again whenever the script or one of its sources changes in
+content. The step can also be run alone, with ``FLOW_HOME`` and ``PDK_ROOT`` set, as
+``tclsh flow/kit.tcl DIR``, which writes the same files into ``DIR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - file
+     - derived from
+     - change
+   * - ``asap7_tech_7m.lef``
+     - the platform's ``asap7_tech_1x_201209.lef``
+     - the layers V7, M8, V8, M9, V9 and Pad, the vias VIA78, VIA89 and VIA9Pad, and the via rules
+       M8_M7, M9_M8 and Pad_M9 are removed
+   * - ``setRC.tcl``
+     - the platform's ``setRC.tcl``
+     - the V7 and V8 resistances are removed
+   * - ``asap7_7m.layermap``
+     - the kit's ``asap7_fromAPR.layermap``
+     - every entry of V7, M8, V8, M9, V9 and Pad is removed
+   * - ``asap7_7m.lyt``
+     - the platform's ``asap7.lyt``
+     - the layers, connections and symbols above M7 are removed, the LEF is the derived one, paths are
+       absolute and GDS timestamps are off
+
+Every other line of the technology LEF is the platform's. The layers M1 to M7 and V0 to V6 keep all their
+rules as the kit states them, among them the spacing tables and the end-of-line, end-of-line keep-out and
+corner spacing (``LEF58_CORNERSPACING``) properties that the router and its checker read. The stack is cut,
+not changed, so the kit's DRC and LVS decks apply as they are and the kept layers keep their GDS numbers.
+The script stops with an error when a removed layer is still named in the derived LEF, and the finish
+stage fails when the streamed GDS holds a layer above M7. GDS timestamps are turned off so that two streams
+of the same layout are identical.
+
+The chip top must be built on the same stack. It runs the same script against the same kit, reads
+``asap7_tech_7m.lef`` ahead of the cell LEFs and the block's abstract, and sources ``setRC.tcl`` for its
+estimated parasitics. It streams its own layout and merges the block's GDS with ``asap7_7m.layermap`` or
+``asap7_7m.lyt``. A top built with the platform's nine-layer LEF would see routing tracks above M7 that the
+product does not have.
