@@ -7,75 +7,280 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
+Every figure below names the run in ``runs/`` that made it. The latest is run 007 (flow commit f3cbebb,
+RTL commit 7ffc158). Its block is 252.018 x 189.000 um, and its hand-off views carry the pin geometry to the
+nanometre. Run 007 is not signed off, and its misses are listed in ``signoff/pending``.
+
+Pins
+----
+
+Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges.
+Positions are in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 29 8 12 20 22
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+     - notes
+   * - west
+     - ``ing_*``
+     - 295
+     - M4, M6
+     - y 82.0 to 101.1
+     - below the bank row, above the spill staging macro
+   * - east
+     - ``drn_*``
+     - 291
+     - M4, M6
+     - y 80.4 to 101.1
+     - below the bank row, above the refill staging macro
+   * - south
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 358
+     - M5, M7
+     - x 42.4 to 99.0
+     - between the spill macro and the feed-through column
+   * - south
+     - ``ft_out_data``
+     - 272
+     - M5
+     - x 99.996 to 152.028
+     - bit i at x = 99.996 + 0.192 i
+   * - south
+     - ``axi_ar*``, ``axi_r*``
+     - 324
+     - M5, M7
+     - x 153.0 to 172.6
+     - between the feed-through column and the refill macro
+   * - north
+     - ``scan_*``, ``test_mode``, ``clk``, ``ft_clk``, ``rst_n``, ``link_rst_n``, ``ft_rst_n``
+     - 59
+     - M5
+     - x 93.4 to 99.0
+     - west of the feed-through column
+   * - north
+     - ``ft_in_data``
+     - 272
+     - M5
+     - x 99.996 to 152.028
+     - bit i above ``ft_out_data[i]``
+   * - north
+     - ``ring_*``, including ``ring_clk`` and ``ring_rst_n``
+     - 132
+     - M5, M7
+     - x 153.0 to 168.7
+     - east of the feed-through column
+
+The clock pins are ``clk`` at x 95.916 and ``ft_clk`` at x 96.012, both on M5 on the north edge, and
+``ring_clk`` at x 153.804 on M5 on the north edge. The block has 2,003 signal pins. Nothing of the chip may
+be routed over the block, since the block obstructs M1 to M7 and the product has no M8 or M9.
+
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 12 40 16 18
 
    * - pin
      - frequency
      - drives
+     - reset
+     - scan chains
    * - ``clk``
      - 1.1 GHz
      - the engine, its ingress, drain and AXI ports
+     - ``rst_n``, ``link_rst_n``
+     - 0 to 23
    * - ``ft_clk``
      - 1.0 GHz
      - the feed-through register stage
+     - ``ft_rst_n``
+     - 24
    * - ``ring_clk``
      - 200 MHz
      - the register ring node
+     - ``ring_rst_n``
+     - 25
 
-The three clocks are mutually asynchronous and the block needs no phase relation between them. Each has its
-own clock tree inside the block, rooted at its pin on the north edge. The chip clocks the ingress, drain
-and DRAM neighbours with ``clk``, the feed-through neighbours with ``ft_clk`` and the other ring nodes with
-``ring_clk``. The clock latency inside the block is in its Liberty model.
+The three clocks are mutually asynchronous and the block needs no phase relation between them. The chip
+clocks the ingress, drain and DRAM neighbours with ``clk``, the feed-through neighbours with ``ft_clk`` and
+the other ring nodes with ``ring_clk``. Each clock has its own tree inside the block, rooted at its pin.
+
+Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
+must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
+registers. The figures are from the run 007 sign-off on the routed and extracted block. The spread is the
+largest distance of a port register from the mean, which sign-off holds within 5 % of the period at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - clock
+     - mean, SS (ps)
+     - mean, TT (ps)
+     - mean, FF (ps)
+     - port registers
+     - spread at SS (ps)
+   * - ``clk``
+     - 380.5
+     - 286.1
+     - 239.0
+     - 1,784
+     - 40.5
+   * - ``ft_clk``
+     - 180.1
+     - 137.3
+     - 115.7
+     - 273
+     - 23.3
+   * - ``ring_clk``
+     - 175.6
+     - 131.1
+     - 108.3
+     - 125
+     - 5.2
+
+Over all registers at SS the ``clk`` tree arrives from 332.6 to 409.2 ps, ``ft_clk`` from 157.1 to 203.4 ps
+and ``ring_clk`` from 169.9 to 180.9 ps. The bank SRAMs are clocked up to 444.5 ps. The Liberty models time
+every port against the clock pin, so a top that reads them already sees these delays.
+
+Port budgets
+------------
+
+The block was closed with the budgets below outside its ports, in ``constraints/pce_func.sdc``, and
+sign-off checks them against the limits in ``signoff/pce.limits.toml`` and ``signoff/pce.toml``. Each
+input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 10 fF. Every minimum input and output
+delay is 0, so the neighbour's data may change at the mean clock arrival. A neighbour that drives more
+weakly, loads an output more, or takes more of the period than its budget must be retimed at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 16 18 18
+
+   * - ports
+     - clock
+     - outside, in (ps)
+     - outside, out (ps)
+     - setup slack at SS, in and out (ps)
+     - worst hold slack, SS and FF (ps)
+   * - ``ing_*``
+     - ``clk``
+     - 364 (40 %)
+     - 364 (40 %)
+     - +107.6, +214.9
+     - +1.0
+   * - ``drn_*``
+     - ``clk``
+     - 410 (45 %)
+     - 410 (45 %)
+     - +26.2, +194.5
+     - +16.7
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - ``clk``
+     - 500 (55 %)
+     - 500 (55 %)
+     - +5.3, +55.9
+     - +2.9
+   * - ``axi_ar*``, ``axi_r*``
+     - ``clk``
+     - 500 (55 %)
+     - 500 (55 %)
+     - -29.8, +184.0
+     - -0.9
+   * - ``ft_in_data``, ``ft_out_data``
+     - ``ft_clk``
+     - 450
+     - 450
+     - +121.9, +30.1
+     - +9.2
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2500
+     - 2500
+     - +1790.9, +2064.5
+     - +12.0
+   * - ``scan_in``, ``scan_out``
+     - own chain's clock
+     - 50 %
+     - 50 %
+     - +33.3, +23.1
+     - +1.2
+
+The percentages are of the 909 ps period, rounded up to a whole picosecond. The scan ports keep half their
+chain's period in the functional mode, where they are idle. In the shift mode every port has half of the
+10 ns shift period outside, and every port path meets setup by more than 4.1 ns.
+
+The two misses are both on ``axi_arready`` in run 007. Setup misses by 29.8 ps on 36 paths into the read
+address registers, and hold misses by 0.9 ps into ``axi_arvalid_reg`` at FF. The RTL of the next run changes
+that path, as the Goshawk-PCE design review records.
+
+The reset pins are asynchronous. Each is bounded by one period of its clock from the pin to the first flop
+of its synchronizer, and none has a hold check.
 
 Resets
 ------
 
 Every reset pin is active low and may be asserted and released at any time, because the block synchronizes
-each one in its own domain. Every flop is reset synchronously, so the clock of a domain must run while its
-reset is low, for at least four cycles.
+each one in its own domain with two flops. Every flop is reset synchronously, so the clock of a domain must
+run while its reset is low, for at least four cycles. The effect of each reset at the ports is given in the
+Goshawk-PCE interface, Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 10 38 38
 
    * - pin
      - domain
+     - resets
      - connect to
    * - ``link_rst_n``
      - ``clk``
+     - the whole ``clk`` domain, with the AXI edge's counts of owed transfers, the ingress in-burst flag and
+       the drain edge's position in a chunk
      - low while the power-on reset, or the reset of any party on a ``clk`` port (the DRAM NoC, the host
        write data path or the flash channel scheduler), is asserted
    * - ``rst_n``
      - ``clk``
+     - the engine and its registers, but not the link state above
      - the engine's own reset, for recovery by firmware while its neighbours keep running
    * - ``ft_rst_n``
      - ``ft_clk``
+     - the 272 feed-through flops, whose outputs are then zero
      - the power-on reset, or the reset of the host DMA fabric
    * - ``ring_rst_n``
      - ``ring_clk``
+     - the ring side of the ring node
      - the register ring's reset
 
-``link_rst_n`` must be low whenever a neighbour on a ``clk`` port is reset, because it also clears the
-block's record of AXI transfers owed to the NoC and of the host's and scheduler's position in a burst or
-chunk. Without it the engine would wait for responses from a NoC that has forgotten them. ``rst_n`` alone
-resets the engine and its registers but completes every transfer it owes across the ports first, so the
-neighbours see only legal traffic. Its use and its effects are given in the Goshawk-PCE interface, Resets.
+``link_rst_n`` must be low whenever a neighbour on a ``clk`` port is reset. Without it the engine would
+wait for responses from a NoC that has forgotten them. ``rst_n`` alone completes every transfer the engine
+owes across the ports, and the core leaves reset only when nothing is owed, so the neighbours see only legal
+traffic. ``ft_rst_n`` and
+``ring_rst_n`` touch nothing outside their own domains. A ring reset leaves the engine's registers, which
+live in the ``clk`` domain.
 
-Ring node
----------
+Power-on
+~~~~~~~~
 
-The parameter ``RING_NODE_ID`` (default ``6'h05``) sets the node's address and must be unique on the ring.
-The node passes every word not addressed to it to ``ring_out`` one ``ring_clk`` cycle later, so each
-instance adds one cycle to the ring's round trip. The ring pins are on the north edge east of the
-feed-through column.
+1. Hold ``test_mode`` and ``scan_en`` low, and all four reset pins low.
+2. Start ``clk``, ``ft_clk`` and ``ring_clk`` and keep every reset low for at least four cycles of its own
+   clock. The synchronizer flops have no reset, so they need these edges to flush their power-up state.
+   Every output is unknown until the third edge of its clock, and then takes its reset value.
+3. Release the resets in any order. Because ``link_rst_n`` has cleared the owed counts, the core leaves
+   reset with the later of ``rst_n`` and ``link_rst_n``, at the edge that the Goshawk-PCE interface gives
+   for a reset pin. The feed-through and ring domains leave reset in the same way on their own clocks.
+4. Bring the engine up over the ring as below. Ring requests get status 3 until the core has left reset
+   and for a few ``ring_clk`` cycles after (Goshawk-PCE interface, Core reset alone).
 
 Boot sequence
--------------
+~~~~~~~~~~~~~
 
 After power-on, with all four resets released and the clocks running, software brings the engine up over
 the ring:
@@ -92,6 +297,13 @@ The write path then opens a new stripe only while ``STATUS`` (``0x002``) shows a
 After a reset of ``rst_n`` or ``link_rst_n`` the same sequence is repeated, because the registers are
 cleared. A ring reset alone leaves them.
 
+Ring node
+---------
+
+The parameter ``RING_NODE_ID`` (default ``6'h05``) sets the node's address and must be unique on the ring.
+The node passes every word not addressed to it to ``ring_out`` one ``ring_clk`` cycle later, so each
+instance adds one cycle to the ring's round trip.
+
 DRAM port
 ---------
 
@@ -106,9 +318,17 @@ Feed-through
 ------------
 
 The host DMA bus enters on ``ft_in_data`` on the north edge and leaves on ``ft_out_data`` on the south edge
-at the same x positions, one ``ft_clk`` cycle later. The budgets
-of the neighbours are 450 ps on each side. ``ft_out_data`` is zero while ``ft_rst_n`` is low. The 272 flops
-belong to this block and are in its scan chain 24.
+at the same x positions, one ``ft_clk`` cycle later. The register stage is 272 flops (``ft_out_data[i]_reg``
+in the netlist) in a column under the pins, clocked by ``ft_clk`` and reset by ``ft_rst_n``. They belong to
+this block. They are in its netlist, its timing models and its scan chain 24, and they meet no other clock.
+
+The neighbours have 450 ps on each side. In run 007 the stage met setup with 121.9 ps left on the inputs
+and 30.1 ps on the outputs at SS, and hold with 9.2 ps at FF.
+
+Chain 24 holds the 272 flops and the two flops of the ``ft_clk`` reset synchronizer, 274 in all, from
+``scan_in[24]`` to ``scan_out[24]``, and it shifts on ``ft_clk``. During shift ``ft_out_data`` shows the
+chain's contents, and ``ft_in_data`` is taken only in a capture cycle of ``ft_clk``, so the host DMA bus
+carries no traffic through the block in scan test.
 
 Test
 ----
@@ -136,42 +356,92 @@ Test
 
 ``test_mode`` hands each reset pin straight to its domain's reset, so the tester holds the resets high
 during shift and controls them directly in capture. ``scan_en`` drives the SE pin of every clock gate, so
-every gated clock runs in shift. The 26 chains are listed in the table, with their lengths in the scan
-report of the flow.
+every gated clock runs in shift. Every flop of the block is on a chain, 11,173 in run 007, and no chain
+mixes clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 16 16 52
 
-   * - chain
+   * - chains
      - clock
+     - flops
      - contents
-   * - 0 to 23
+   * - 0 to 22
      - ``clk``
-     - the engine, at most 600 flops each
+     - 448 each
+     - the engine
+   * - 23
+     - ``clk``
+     - 429
+     - the engine
    * - 24
      - ``ft_clk``
-     - the feed-through stage
+     - 274
+     - the feed-through stage and its reset synchronizer
    * - 25
      - ``ring_clk``
-     - the ring side of the ring node
+     - 166
+     - the ring side of the ring node and its synchronizers
 
-The scan and test pins are on the north edge west of the feed-through column, with the clock and reset
-pins.
+The longest chain loads in 448 shift cycles, 4.48 us at 100 MHz. The lengths are those of the run 007
+scan shift check on the final database, which shifted a pattern through every chain with no mismatch.
+The chains are stitched after placement, so their order is given only by the final netlist.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid takes power only at feed points on M7 at a
-40 um pitch, VDD and VSS alternating, over the whole block including the macros. The chip places a bump
-or a connection of its own grid on every feed point and routes nothing over the block, since the product
-has no M8 or M9. Each bump is taken to land on a pad of at least 10 um square that reaches, through vias,
-every M7 strap of its rail beneath it (two straps at the 5.12 um pair pitch), and the IR analysis feeds each
-of those straps at three points 4 um apart. A connection that reaches only one strap a bump raises the
-block's own drop to about 4 % (run 005). The block's limit is a static IR drop of 3 % per rail measured from its feed points, and the
-drop of the chip's supply up to those points adds to it, so the chip's share of the limit must be budgeted
-separately. For IR analysis the macros draw 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and
-0.5 mW for the ``fakeram_32x46`` at full access rate. The logic power from the workload run is pending.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its grid takes power only at feed points on
+M7, and the abstract shows the M7 straps as the supply pins (49 of ``VDD`` and 50 of ``VSS``, 0.544 um wide,
+the full height of the core). The chip places a bump or a connection of its own grid at each of 30 sites
+on a 40 um grid centred on the core, 6 columns by 5 rows, with VDD and VSS alternating in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - site x (um)
+     - 26.01 + 40 k, k = 0 to 5
+   * - site y (um)
+     - 14.50 + 40 j, j = 0 to 4
+   * - net
+     - ``VDD`` where j + k is even, ``VSS`` where it is odd
+   * - pad
+     - at least 10 um square, reaching through vias every M7 strap of its net beneath it (two straps at the
+       5.12 um pair pitch)
+
+``scripts/feed_points.tcl`` writes the same sites as the IR analysis's feed points, three on each strap
+under a pad, 4 um apart, 90 for each net. A connection that reaches only one strap a bump raised the block's
+own drop to about 4 % on the run 005 layout.
+
+The limit of 3 % static drop per rail holds from the chip's supply down to the cells, and the drops of
+the two levels add. The block's own share, measured from its feed points with ideal supplies there, was
+1.90 % on VDD (13.3 mV) and 1.95 % on VSS (13.6 mV) in the run 007 sign-off at TT. That leaves the chip
+1.05 % (7.4 mV) per rail from its supply to the feed points. The same analysis gave 1.98 % and 2.01 % on the
+run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
+built uses, not a reserved budget, and a later layout must be checked against the chip's share again.
+
+The total power of the workload run at TT was 111.1 mW in the run 007 sign-off, with 72.7 mW in the macros,
+11.2 mW in the clock network, 13.0 mW in registers and 14.3 mW in combinational cells (1.6 mW of leakage
+included). Sign-off takes the macros' power from their Liberty views and from the figures for full access
+rate, which are 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and 0.5 mW for the
+``fakeram_32x46``.
+
+Estimates
+---------
+
+The SRAMs have only a typical timing view and no layout, so some figures of this block are estimates:
+
+* the timing of every path through an SRAM, which takes twice the cells' derate, and the arcs of the block's
+  Liberty models that cross one;
+* the power and the IR drop, which take the macros' power from those views and figures;
+* DRC and LVS, in which each SRAM stands as its LEF abstract, and the GDS, in which the SRAM cells are
+  empty and must be filled by the chip's merge;
+* the IR share, which also rests on the pad model above.
+
+The clock insertion delays and the worst port paths above end on registers, not on an SRAM.
 
 Hand-off views
 --------------
@@ -186,12 +456,11 @@ flow.
    * - view
      - content
    * - GDS
-     - the routed block with no geometry above M7, the macros' layouts merged in
+     - the routed block with no geometry above M7, with the SRAM cells empty
    * - LEF
-     - abstract with signal pins on M4 to M7, supply pins on M7 and obstructions on M1 to M7
+     - abstract with signal pins on M4 to M7, the M7 straps as supply pins, and obstructions on M1 to M7
    * - Liberty
-     - timing model of the block at the SS, TT and FF corners, with the typical-only macro views derated,
-       so its figures are estimates
+     - timing models of the block at the SS and FF corners, estimates where an arc crosses an SRAM
    * - netlist
      - the final Verilog netlist with scan chains and clock trees, without supply connections
    * - SPEF
