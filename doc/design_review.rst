@@ -7,10 +7,11 @@ comes with the case that shows it. The plan was fixed at the cause in every case
 eased. A second reading of the fixed plan gave cases S1 to S6, which were settled in the same way.
 
 Tests are named as bench runs of the self-checking testbench, by run and case, and as the models and
-flow checks that cover them. Every bench run named below passes at commit feef986, the protocol and
-pipeline models pass with a counterexample for each fix switched off, and the floorplan check of R12 passes
-in CI on the placed design. The static IR run of R11 has not been made yet, because no routed database
-exists. Its feed points and the track-usage report are in place.
+flow checks that cover them. Every bench run named below passes on the RTL of run 007 (commit 7ffc158) in
+that run's sign-off, on the RTL and again on the synthesized and final netlists, and the protocol and
+pipeline models pass with a counterexample for each fix switched off. The flow checks named below passed
+on the run 007 databases, apart from the timing of the ready paths of R6, which closure took further
+(C9 below).
 
 First review
 ------------
@@ -61,13 +62,15 @@ First review
      - high
      - The four ready inputs drive their edge registers' load enables directly, on a budgeted path.
      - bench run random: single-cycle ready drops on every output channel, and timing of the ready paths
+       (run 007: ``drn_ready``, ``axi_awready`` and ``axi_wready`` meet setup at SS, ``axi_arready`` misses
+       by 29.8 ps, see C9)
    * - R7
      - A gated register group stops its clock in reset, and the scan flop has no reset pin, so
        ``drn_valid`` stays high through reset.
      - high
      - The clock gate wrapper ORs the reset into its enable.
      - bench runs core_reset and link_reset: every output busy at the reset, and the four-state reset
-       simulation
+       simulation (run 007: no unknown control output in 5,803 cycles)
    * - R8
      - A core reset cuts a W burst after 20 beats. The next burst completes it, late R and B beats are
        taken for new requests and a slot is marked spilled early.
@@ -91,25 +94,26 @@ First review
      - Bank macros fed by M5 alone drop about 44 mV against 21 mV.
      - high
      - M6 and M7 straps and feed points run over the macros, and M5 over each macro ties to every M6 strap.
-     - static IR in sign-off with feed points on M7, and the track-usage report
+     - static IR in the run 007 sign-off with feed points on M7: 1.90 % on VDD and 1.95 % on VSS, an
+       estimate on the SRAM power figures; track usage M5 26.6 %, M6 29.6 %, M7 27.6 % (run 007)
    * - R12
      - The bank row with a central column needs 244 of 250 um at B = 4 and 297 of 268 um at B = 5.
      - high
      - No central column, 18 um channels, the feed-through over the macros, and a row width check.
-     - floorplan check in CI
+     - floorplan check in CI, and in run 007 a row of 205.8 um in a core 247.7 um wide
    * - R13
      - Rounding rows per context up leaves fewer than 2B contexts at B = 3 and 5, so the hit run misses.
      - medium
      - Beats are numbered across contexts, which packs 2B contexts, and the hit run uses at most 2B - 2
        streams.
-     - bench run workload: hit throughput at the chosen bank count
+     - bench run workload: 1000 beats per kcycle at B = 4 (RTL 7ffc158)
    * - R14
      - A staging macro that holds data passes half a beat per cycle, so one stall drops the spill path below
        0.7.
      - medium
      - Banks alternate merge and ingress operations, and a two-beat skid at each AXI data port absorbs
        single-cycle stalls.
-     - bench run spill: spill throughput figure
+     - bench run spill: 977 beats per kcycle (RTL 7ffc158)
 
 Second review
 -------------
@@ -165,3 +169,98 @@ Second review
        rounds, so every chunk in it misses, but it spans no stripe close, since a stripe in each of 32
        streams is about 127,000 beats, too long for the gate-level repeats of the bench. That part is open.
      - bench runs workload and spill
+
+Closure
+-------
+
+Closing the layout found faults in the design that the plan did not show. Each was found in a run's
+reports and fixed at its cause, and the record of that run in ``runs/`` gives the reports. The trial runs
+001 to 003 also changed the RTL's timing structure (ready inputs off the bookkeeping, registered clock
+gate enables), and their records give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock gates took the core reset from the reset tree of the whole ``clk`` domain, about 10,000
+       loads, while their clock pins lead the registers by 150 to 260 ps, so the reset reached the line
+       gate's enable at -126.7 ps (run 004).
+     - high
+     - The gates take their own copy of the core reset from a kept register with the same next state, so
+       the two are equal in every cycle (RTL 7ffc158).
+     - setup at SS in the run 007 sign-off, which fails only on the ``axi_arready`` paths of C9, and bench
+       runs core_reset and link_reset
+   * - C2
+     - The hold selects of the ingress and refill head registers and of the ingress delay line carried the
+       bank grant to about 2,000 flops, and repair left them at -101.2 to -133.8 ps (run 004).
+     - high
+     - Each 64-bit slice of those registers loads from its own kept copy of the head valid flag (RTL
+       7ffc158).
+     - setup at SS in the run 007 sign-off, as for C1
+   * - C3
+     - The AXI pins lay under the two staging macros, which stand flush with the south edge, and global
+       routing left 73 overflowing gcells within 10 um of that edge (run 004).
+     - high
+     - The staging macros stand in the south corners with their pins toward the feed-through column, and
+       the AXI pins lie between each macro and the column.
+     - no overflow in global routing in runs 005 and 007, and the floorplan check
+   * - C4
+     - Synthesis merged the words of each unpacked array into one wide register before naming its flops,
+       so the rtl check found no partner for 148 RTL registers and could not pair 3,346 next states (run
+       005).
+     - high
+     - Synthesis maps the arrays to registers before the coarse memory passes, one wire a word, so every
+       flop carries its RTL register bit's name (flow commit 8692556).
+     - rtl check passes in run 007, with 5 of 36,366 compare points on 20,000 random cycles
+   * - C5
+     - With one feed point a bump the IR drop was 3.98 % on VDD and 4.33 % on VSS, most of it in the
+       spreading from a single point into one 0.544 um M7 strap rather than in the mesh (run 005).
+     - high
+     - Each bump is taken to land on a pad of 10 um square that feeds every M7 strap of its net beneath it
+       at three points 4 um apart. The chip must provide such a pad, as the Goshawk-PCE integration notes
+       state (flow commit 011c3d6).
+     - 1.98 % and 2.01 % on the run 005 layout, and 1.90 % and 1.95 % in the run 007 sign-off, both
+       estimates on the SRAM power figures
+   * - C6
+     - The tree builder estimated clock wires on M5, but global routing put them on M2 to M7 and round the
+       bank pairs, so the ``ft_clk`` skew grew from 70.1 to 248.8 ps, one leaf net took 273 ps and the
+       feed-through outputs missed setup by 55.9 ps (run 005). Clock wires on M4 to M7 did not help (run
+       006).
+     - high
+     - Clock nets are routed on M5 to M7 only. Those layers pass over the macros, so a clock net never
+       detours round a bank pair (flow commit 63817ff).
+     - run 007: ``ft_clk`` skew 29.2 ps after the tree and 40.0 ps after global routing, every ``ft_clk``
+       path meets timing, and the port register skew of the clocks check passes
+   * - C7
+     - The SRAM clock pins hang on the register tree, which clocks the bank SRAMs 31 to 62 ps after the
+       mean register. Their 50 ps of hold then cost 8,633 hold buffers (run 005). Hanging them higher in
+       the tree saved 3,232 buffers in run 006 and about 1,000 in run 007, but lost more setup than it
+       gained each time.
+     - medium
+     - None to the structure. Each SRAM keeps a buffer of its own on the net above the nearest leaf
+       buffer, because the earlier hook-ups cost setup (flow commit ef191b7).
+     - open: hold at FF misses by 4.0 ps on 9 endpoints in run 007, the worst into a bank SRAM's address,
+       with the SRAMs clocked 55 to 64 ps after the mean
+   * - C8
+     - The ECO stage could not repair the routed block. Repair inside an incremental global route stopped
+       with GRT-0703 and the swap-only repair crashed, so the routed figures stood unrepaired (run 005).
+     - medium
+     - The ECO stage swaps cells between LVT and SLVT in place and changes no wire (flow commit c25635f).
+     - run 007: 259 cells swapped, setup at SS from -38.7 to -27.0 ps, SLVT 3.3 % of cells. Buffers and
+       delay cells cannot yet be added to the routed block
+   * - C9
+     - ``axi_arready`` arrives at 500 ps and passes three OR4 levels of the read request arbitration (the
+       spill conflict compare) before it selects the next read address, so setup at SS misses by 29.8 ps
+       on 36 paths into the ``axi_araddr`` registers, already all SLVT (run 007).
+     - high
+     - The hazard tracker registers the next read request (valid, entry and burst half) a cycle ahead, so
+       ``axi_arready`` only enables the address register. A take clears the registered valid for one
+       cycle, which costs nothing because each request covers a 64-beat burst. This is an RTL change after
+       freeze with the run 007 report as its reason, and it is first built in run 008.
+     - bench and coverage on the changed RTL, and setup of the ``axi_arready`` paths in run 008
