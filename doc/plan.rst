@@ -26,7 +26,8 @@ gives the area.
    * - modes
      - ``func``, and ``shift`` with every clock at 10 ns and ``scan_en`` high
    * - size
-     - about 48,000 placed cells (estimate) and 11 SRAM macros at B = 4
+     - 55,626 placed cells as measured in run 007 (first estimated at about 48,000), and 11 SRAM macros at
+       B = 4
    * - layers
      - signals on M2 to M7, nothing above M7, grid straps at most 30 % of any layer's tracks
    * - static IR drop
@@ -287,6 +288,41 @@ follow it. Clock nets are routed on M5 to M7 only. Those layers pass over the ma
 detours round a bank pair below M5, which in run 005 had tripled the ``ft_clk`` skew between the tree and
 global routing.
 
+The trees as built in run 007, routed and extracted at SS, are given below. The insertion delay and skew
+of the targets check run over every clock sink, the SRAMs and both clock edges included. The port registers
+stay within the sign-off limit of their mean (40.5 ps for ``clk`` against 45.5 ps), but the ``clk`` tree
+misses both of its own targets and the ``ft_clk`` tree its skew target, as ``signoff/pending`` records.
+With a ``clk`` register skew of 76.6 ps and the OCV derate on up to 380 ps of unshared tree, skew and
+derate take up to 12.6 % of the period instead of the 8 % planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - clock
+     - registers, min to max (ps)
+     - mean (ps)
+     - insertion, all sinks (ps)
+     - skew, all sinks (ps)
+   * - ``clk``
+     - 332.6 to 409.2
+     - 380.5
+     - 475.3 (target 273)
+     - 148.7 (target 45)
+   * - ``ft_clk``
+     - 157.1 to 203.4
+     - 180.1
+     - 215.8 (target 300)
+     - 63.4 (target 50)
+   * - ``ring_clk``
+     - 169.9 to 180.9
+     - 175.6
+     - 194.5 (target 1500)
+     - 29.3 (target 250)
+
+The bank SRAMs are clocked 55 to 64 ps after the mean register, and the directory and staging SRAMs 4 to
+14 ps after it.
+
 Test
 ~~~~
 
@@ -311,7 +347,9 @@ SE on ``scan_en``. No chain mixes clocks, so no lockup latches are needed.
      - the ring side of the ring node and its synchronizers
 
 At the 100 MHz shift clock a 600-flop chain loads in 6 us. If synthesis gives more than 14,400 core flops,
-the chain count is revised here.
+the chain count is revised here. As built in run 007 the block has 11,173 flops. The core chains hold
+10,733 of them, 448 in each of chains 0 to 22 and 429 in chain 23, chain 24 holds 274 and chain 25 holds
+166, so the longest chain loads in 4.48 us and the chain count stands.
 
 Floorplan
 ---------
@@ -354,6 +392,28 @@ The outline was frozen at RTL freeze from the synthesized area of run 003 (21,64
 of 688 rows of 4,587 sites, 247.698 x 185.760 um, and a die of 252.018 x 189.000 um. The floorplan script
 now takes these numbers from the flow settings instead of the formula.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - run 007
+     - area (um2)
+     - share of the core
+   * - synthesized cells and macros, at the floorplan
+     - 21,619
+     - 47.0 %
+   * - placed cells and macros
+     - 22,732
+     - 49.4 %
+   * - routed cells and macros
+     - 24,254
+     - 52.7 %
+   * - routed cells in the core outside the macros
+     - 9,838 of 31,596
+     - 31.1 %
+
+The core is 46,012 um2 and the die 47,631 um2, with the 4:3 ratio kept (1.3334).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -372,6 +432,13 @@ under them, and global routing then overflowed in the 1.6 um strip between the m
 where the pin nets had to jog sideways. The directory macro stands 15 um east of the spill macro with the
 lookup logic around it, the hazard tracker is in the centre and the drain logic is to the east. The height adds up as 84 um of banks,
 40 um of spine and 46.8 um of staging macro, 170.8 um against 187.4 um.
+
+As built (run 007), the bank pitch is 51.462 um and the channel 18.002 um, because both round up to whole
+sites. The row spans x 23.112 to 228.940 um, 205.8 um of the 247.7 um core, with 20.9 um to spare at each
+end, and stands at y 103.152 to 187.152 um under the core's top at 187.380 um. The staging macros stand at
+y 1.632 um, the spill macro at x 4.158 um and the refill macro ending at x 247.846 um, 2 um inside the core.
+The directory macro stands at x 52.434 um and y 21.600 um, 15.0 um east of the spill macro. The band
+between the staging macros and the bank row is 54.7 um tall, against the 40 um of spine planned.
 
 Spine
 ~~~~~
@@ -403,9 +470,10 @@ wires to the bank queues, on the horizontal layers M4 and M6.
 The buses take about 870 of 1270 tracks, 69 %, which leaves room for local routing of the ring node and the
 feed-through stage in the spine. The feed-through crosses the bank row, the spine and the south region on
 the vertical layers over the macros, which obstruct only M1 to M4. Its input and output pins share x positions
-at a pitch of 0.288 um (six M5 tracks), so the 272 bits form a straight column 78 um wide in the middle of
-the block, and the register stage sits on that column in the spine. Each bit then has about four free M5
-tracks between the straps.
+at a pitch of 0.192 um (four M5 tracks), so the 272 bits form a straight column 52.0 um wide in the middle of
+the block (x 99.996 to 152.028 um in run 007), and the register stage sits on that column in the spine. With
+the straps on 26.6 % of the M5 tracks, each bit has about three free M5 tracks. Global routing of run 007
+ended with no overflow.
 
 Pins
 ~~~~
@@ -433,7 +501,8 @@ Pins
    * - north
      - ring (130), feed-through in (272), scan and test (54), clocks and resets (7)
      - 463
-     - over the bank row, feed-through in the middle on M5, ring to the east, the rest to the west
+     - over the bank row, feed-through in the middle on M5, ring with ``ring_clk`` and ``ring_rst_n`` to
+       the east, the rest to the west
 
 The ingress and drain pins stay below the bank row and above the staging macros. On the south edge the 358
 write channel pins have the 57 um between the spill macro and the feed-through column, and the 324 read
@@ -487,6 +556,7 @@ setup, or the clock to output and the wire to the pin.
      - 4.7 ns
      -
 
+The constraints round each percentage up to a whole picosecond, so the drain budget is applied as 410 ps.
 Port drivers are ``BUFx2_ASAP7_75t_R`` with 10 fF loads. The ready-to-enable paths are the tightest, so
 their edge registers are placed next to their pins.
 
@@ -558,6 +628,37 @@ single point into one 0.544 um strap rather than in the mesh.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - layer
+     - strap width (um)
+     - spacing (um)
+     - pair pitch (um)
+     - share of tracks, run 007
+   * - M5
+     - 0.216
+     - 1.224
+     - 2.88
+     - 26.6 %
+   * - M6
+     - 0.288
+     - 1.44
+     - 3.456
+     - 29.6 %
+   * - M7
+     - 0.544
+     - 2.016
+     - 5.12
+     - 27.6 %
+
+The track shares are those of the track-usage report. The 40 um bump grid gives 6 columns by 5 rows on
+the frozen core, 30 bumps with 90 feed points for each rail. In the run 007 sign-off the static drop at TT
+was 1.90 % on VDD (13.3 mV) and 1.95 % on VSS (13.6 mV), and the chip's share of the limit that this leaves
+is given in the Goshawk-PCE integration notes. Both figures are estimates, because the SRAM power is taken
+from the figures below rather than from a model of the macros.
+
+.. list-table::
+   :header-rows: 1
    :widths: 40 20 20 20
 
    * - macro
@@ -577,7 +678,8 @@ single point into one 0.544 um strap rather than in the mesh.
      - 0.5 mW
      - 0.5 mW
 
-Logic power comes from the workload run's activity and is pending.
+The workload run of the run 007 sign-off gave 111.1 mW at TT, 72.7 mW of it in the macros, an estimate on
+the same grounds.
 
 Bank count
 ----------
@@ -624,8 +726,78 @@ At B = 5 the row leaves about 7 um of the 264 um core width, and at B = 3 the so
 row is 85 um tall against the 46.8 um staging macros, so every count fits. B = 4 is chosen. It gives
 exactly the 11 macros of the estimate, and its 51,197 synthesized cells are the nearest to 48,000 of the
 counts with that macro number, 7 % above it before scan and placement buffering. B = 3 would come nearer
-in cells (47,727) but with 9 macros and three quarters of the spill bandwidth. The spill throughput bound scales as B/4 (0.75, 1.0 and 1.25 beats per cycle,
-capped at one by the ingress).
+in cells (47,727) but with 9 macros and three quarters of the spill bandwidth. The spill throughput bound
+scales as B/4 (0.75, 1.0 and 1.25 beats per cycle, capped at one by the ingress).
+
+Size
+~~~~
+
+The planned size of about 48,000 placed cells was an estimate, and it is corrected here to the measured
+figure of run 007: 55,626 placed cells, 16 % above the estimate. The same run has 53,997 cells after
+synthesis, 66,903 after the clock tree and its repair, and 67,911 after global routing and its repair,
+which is also the routed count. The correction rests on the trial counts of runs 001 to 007 at B = 4, as
+the table of runs in ``runs/`` gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 22 22
+
+   * - run
+     - RTL
+     - synthesized
+     - placed
+     - after the clock tree
+     - after global route
+   * - 001
+     - be4f57d
+     - 51,197
+     - 53,433
+     - not built
+     - not routed
+   * - 002
+     - 2c23146
+     - 50,683
+     - 51,528
+     - not built
+     - not routed
+   * - 003
+     - 61a321c
+     - 54,310
+     - 55,145
+     - 67,626
+     - did not converge
+   * - 004
+     - 61a321c
+     - 54,310
+     - 55,795
+     - not saved
+     - not routed
+   * - 005
+     - 7ffc158
+     - 54,479
+     - 56,108
+     - 67,211
+     - 69,571
+   * - 006
+     - 7ffc158
+     - as 005
+     - as 005
+     - 63,982
+     - 67,382
+   * - 007
+     - 7ffc158
+     - 53,997
+     - 55,626
+     - 66,903
+     - 67,911
+
+Run 004 reused the synthesis inputs of run 003, and run 006 the placement of run 005. The hold selects
+that came with the registered clock gate enables of run 003 added about 3,600 cells. From placement to the
+repaired tree, run 007 adds 1,465 cells with the tree and 9,812 in its timing and drive repair, which in
+run 005 went mostly to hold buffers on the SRAM data inputs.
+
+``NUM_BANKS`` stays at 4, with its 11 macros. Nothing was padded or cut to approach the estimate, and
+the outline, frozen from the synthesized area at 47 % utilization, is unchanged by the correction.
 
 Flow
 ----
