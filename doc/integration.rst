@@ -213,11 +213,11 @@ weakly, loads an output more, or takes more of the period than its budget must b
      - +33.3, +23.1
      - +1.2
 
-The percentages are of the 909 ps period, rounded up to a whole picosecond. The scan ports keep half their
+The percentages are of the period of the port's clock, rounded up to a whole picosecond. The scan ports keep half their
 chain's period in the functional mode, where they are idle. In the shift mode every port has half of the
 10 ns shift period outside, and every port path meets setup by more than 4.1 ns.
 
-The two misses are both on ``axi_arready`` in run 007. Setup misses by 29.8 ps on 36 paths into the read
+The two port misses of run 007 are both on ``axi_arready``. Setup misses by 29.8 ps on 36 paths into the read
 address registers, and hold misses by 0.9 ps into ``axi_arvalid_reg`` at FF. The RTL of the next run changes
 that path, as the Goshawk-PCE design review records.
 
@@ -262,8 +262,7 @@ Goshawk-PCE interface, Resets.
 ``link_rst_n`` must be low whenever a neighbour on a ``clk`` port is reset. Without it the engine would
 wait for responses from a NoC that has forgotten them. ``rst_n`` alone completes every transfer the engine
 owes across the ports, and the core leaves reset only when nothing is owed, so the neighbours see only legal
-traffic. ``ft_rst_n`` and
-``ring_rst_n`` touch nothing outside their own domains. A ring reset leaves the engine's registers, which
+traffic. ``ft_rst_n`` and ``ring_rst_n`` touch nothing outside their own domains. A ring reset leaves the engine's registers, which
 live in the ``clk`` domain.
 
 Power-on
@@ -319,7 +318,7 @@ Feed-through
 
 The host DMA bus enters on ``ft_in_data`` on the north edge and leaves on ``ft_out_data`` on the south edge
 at the same x positions, one ``ft_clk`` cycle later. The register stage is 272 flops (``ft_out_data[i]_reg``
-in the netlist) in a column under the pins, clocked by ``ft_clk`` and reset by ``ft_rst_n``. They belong to
+in the netlist), clocked by ``ft_clk`` and reset by ``ft_rst_n``. They belong to
 this block. They are in its netlist, its timing models and its scan chain 24, and they meet no other clock.
 
 The neighbours have 450 ps on each side. In run 007 the stage met setup with 121.9 ps left on the inputs
