@@ -13,7 +13,7 @@ CHECKS_PLACE_ODB ?= $(CHECKS_DB_DIR)/4_place.odb
 CHECKS_FINAL_ODB ?= $(CHECKS_DB_DIR)/6_final.odb
 CHECKS_FINAL_GDS ?= $(CHECKS_DB_DIR)/6_final.gds
 
-.PHONY: check-floorplan check-four-state check-latency check-scan-shift check-targets
+.PHONY: check-floorplan check-four-state check-latency check-spill-rate check-scan-shift check-targets
 .PHONY: checks-rtl checks-layout checks check-selftest
 
 # one check under a time limit
@@ -36,13 +36,16 @@ check-four-state:
 check-latency:
 	@$(call check_run,latency,checks/latency.sh)
 
+check-spill-rate:
+	@$(call check_run,spill-rate,checks/spill_rate.sh)
+
 check-scan-shift:
 	@$(call check_run,scan-shift,checks/scan_shift.sh $(CHECKS_FINAL_ODB))
 
 check-targets:
 	@$(call check_run,targets,checks/targets.tcl $(CHECKS_FINAL_ODB) $(CHECKS_FINAL_GDS) $(CHECKS_FLOORPLAN_ODB))
 
-checks-rtl: check-four-state check-latency
+checks-rtl: check-four-state check-latency check-spill-rate
 
 checks-layout: check-scan-shift check-targets
 
@@ -51,7 +54,7 @@ checks-layout: check-scan-shift check-targets
 checks:
 	$(MAKE) -k -f $(CHECKS_MK) OUT_DIR= PENDING=--pending CHECKS_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) \
 	  CHECKS_PLACE_ODB=$(CHECKS_PLACE_ODB) CHECKS_FINAL_ODB=$(CHECKS_FINAL_ODB) CHECKS_FINAL_GDS=$(CHECKS_FINAL_GDS) \
-	  check-four-state check-latency check-floorplan check-scan-shift check-targets
+	  check-four-state check-latency check-spill-rate check-floorplan check-scan-shift check-targets
 
 # bad inputs
 # each check must fail on its case and name the fault that the case holds
@@ -59,7 +62,7 @@ SELFTEST := $(CHECK_WORK)/selftest
 CASES := tests/cases
 
 SELFTESTS := floorplan floorplan-missing targets targets-missing four-state four-state-missing four-state-no-simulator
-SELFTESTS += latency scan-shift scan-shift-missing
+SELFTESTS += latency spill-rate spill-rate-no-simulator scan-shift scan-shift-missing
 
 floorplan_run := checks/floorplan.tcl $(CASES)/floorplan_bad.def $(CASES)/floorplan_bad.def
 floorplan_fault := ^pce-own-floorplan .*utilization.*cells inside macro halos.*pins on the wrong side.*macro placement errors.*scan chain errors
@@ -80,6 +83,11 @@ four-state-no-simulator_fault := ^pce-own-four-state  cannot run. iverilog not f
 
 latency_run := checks/latency.sh $(CASES)/latency_slow_pce.v
 latency_fault := ^pce-own-latency  ingress register to parity write 10 cycles against 8
+
+spill-rate_run := checks/spill_rate.sh $(CASES)/spill_rate_slow_pce.v
+spill-rate_fault := ^pce-own-spill-rate  66[0-9] beats per kcycle against 700
+spill-rate-no-simulator_run := env PATH=$(SELFTEST)/bin checks/spill_rate.sh
+spill-rate-no-simulator_fault := ^pce-own-spill-rate  cannot run. verilator not found
 
 scan-shift_run := checks/scan_shift.sh $(CASES)/scan_blocked_clock.v
 scan-shift_fault := ^pce-own-scan-shift  1 of 2 chains fail to shift
