@@ -182,7 +182,8 @@ module spill_rate_tb;
     .scan_out       (scan_out)
   );
 
-  // reset state of each domain; the run has no reset after power-on, so the core follows its two pins
+  // reset state of each domain
+  // the run has no reset after power-on, so the core state follows its two reset pins
 
   domain_state_t rst_state;
   domain_state_t link_state;

@@ -163,5 +163,6 @@ Second review
      - Both windows start in steady state and are defined exactly in the interface specification. The
        hit window spans a whole stripe and its drain per stream. The spill window starts after two full
        rounds, so every chunk in it misses, but it spans no stripe close, since a stripe in each of 32
-       streams is about 127,000 beats, too long for the gate-level repeats of the bench. That part is open.
-     - bench runs workload and spill
+       streams is about 127,000 beats, too long for the gate-level repeats of the bench. A separate RTL
+       simulation runs the spill workload over two whole stripes per stream, closes and drains included.
+     - bench runs workload and spill, spill-rate check

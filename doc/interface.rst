@@ -926,3 +926,12 @@ The hit workload uses at most 2B - 2 streams so that each stream's next stripe f
 the previous one drains. The spill figure covers no stripe close, because a full stripe in each of 32
 streams (126,976 beats) does not fit the testbench's time budget. At other bank counts the spill target
 scales with B/4.
+
+The spill-rate check (``checks/spill_rate.sh``) covers the closes. It runs the spill workload with the same
+DRAM model, drivers and reference model for 64 rounds, which are two whole stripes and the first two
+chunks of a third in every stream, with ``drn_ready`` held high. Its figure ``spill_stripe_beats_per_kcycle``
+is defined as above over the window from the cycle in which the first beat of chunk 64 is taken to the
+cycle in which the last beat of chunk 2047 is taken (A = 253,952). The window holds 62 chunks of every
+stream, among them the close and drain of its stripes 0 and 1 and the opening of its stripes 1 and 2.
+Stripes 0 and 1 of every stream (64 in all) must have drained within the window, and the goal is 700 at
+B = 4.

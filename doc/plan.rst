@@ -645,5 +645,5 @@ the directory decision and one bank pipeline, cycle by cycle. The self-checking 
 the interface specification by an engineer other than the RTL's author. It drives every interface with
 DRAM and drain back-pressure, checks every drained chunk and every DRAM slot against the reference model,
 and measures the throughput figures as the interface specification defines them. Separate scripts run a
-scan shift simulation through every chain and a four-state reset simulation in which no control output is
-unknown after reset.
+scan shift simulation through every chain, a four-state reset simulation in which no control output is
+unknown after reset, and a spill-rate simulation over two whole stripes in each of 32 streams.
