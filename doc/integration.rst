@@ -176,28 +176,36 @@ separately. For IR analysis the macros draw 4 mW per ``fakeram_256x128``, 3 mW p
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools, in the finish stage of the
-flow.
+``make views`` builds every view from the final database in ``build/pce/views``, from a clean checkout and
+the installed tools. Each timing model is written in an OpenROAD session that has only its own corner
+loaded, because with several corners loaded the fast model takes the slow corner's clock to output and
+hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 24 76
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the routed block with no geometry above M7, the macros' layouts merged in
-   * - LEF
-     - abstract with signal pins on M4 to M7, supply pins on M7 and obstructions on M1 to M7
-   * - Liberty
-     - timing model of the block at the SS, TT and FF corners, with the typical-only macro views derated,
-       so its figures are estimates
-   * - netlist
-     - the final Verilog netlist with scan chains and clock trees, without supply connections
-   * - SPEF
-     - parasitics of the routed block, extracted with the seven-layer RC set-up
-   * - SDC
-     - the functional and shift mode constraints, by clock and interface, that the block was closed with
+   * - ``pce.gds``
+     - the routed block with the cells' layouts merged in and no geometry above M7 (the SRAMs have no
+       layout in the kit and stay empty)
+   * - ``pce.lef``
+     - abstract with signal pins on M4 to M7, obstructions on M1 to M7, and supply pins on M7 where the
+       bumps land, one 10 um piece of each strap under each bump pad
+   * - ``pce_SS.lib``, ``pce_TT.lib``, ``pce_FF.lib``
+     - functional timing model at each corner, with ``scan_en`` free so that the scan paths have arcs too.
+       It was written from the functional constraints without their port drivers, so no arc contains the
+       delay of a driver at a port. The SRAMs have only a typical view, which the constraints derate by
+       10 % at every corner, so the figures that pass through them are estimates.
+   * - ``pce.v``
+     - the final netlist with scan chains and clock trees, without supply connections
+   * - ``pce_SS.spef``, ``pce_TT.spef``, ``pce_FF.spef``
+     - parasitics of the routed block. The kit has one set of extraction rules, so the three files hold the
+       same extraction.
+   * - ``pce_func.sdc``, ``pce_shift.sdc``
+     - the functional and shift constraints that the block was closed with, with the port budgets resolved
+       against the final clock arrivals
 
 The seven-layer technology LEF, RC set-up and layer map are derived from the installed kit by the flow's
 kit set-up step and are not part of the hand-off.

@@ -632,8 +632,8 @@ Flow
 
 A make-driven Yosys and OpenROAD flow runs one Tcl script per stage, each reading the previous stage's
 checkpoint and writing its own: kit set-up, synthesis, floorplan, power grid, placement with scan insertion
-and stitching, clock tree, global route, detailed route, ECO, and finish (GDS, LEF abstract, Liberty,
-netlist, SPEF and SDC). Synthesis maps for delay with LVT cells and uses SLVT only where needed. The
+and stitching, clock tree, global route, detailed route, ECO, finish (fill, extraction and GDS), and the
+hand-off views (LEF abstract, Liberty, netlist, SPEF and SDC). Synthesis maps for delay with LVT cells and uses SLVT only where needed. The
 floorplan script finds macros by master name and places them from the rules above.
 
 Verification

@@ -1,13 +1,18 @@
 BACKEND_INPUTS := flow/lib/corners.tcl flow/lib/reports.tcl $(KIT_DIR)/setRC.tcl $(SDC_FILE)
-FINISH_OUTPUTS := $(addprefix $(OUT_DIR)/6_final.,odb def v spef sdc lef gds) $(OUT_DIR)/6_final_SS.lib $(OUT_DIR)/6_final_FF.lib
+FINISH_OUTPUTS := $(addprefix $(OUT_DIR)/6_final.,odb def spef gds)
+VIEW_DIR := $(OUT_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pce_$(corner).lib $(VIEW_DIR)/pce_$(corner).spef)
+VIEW_LAYOUT := $(addprefix $(VIEW_DIR)/pce.,gds lef v) $(VIEW_DIR)/pce_func.sdc $(VIEW_DIR)/pce_shift.sdc
 
-.PHONY: cts groute droute eco finish feed_points signoff
+.PHONY: cts groute droute eco finish views tracks feed_points signoff ir-report
 
 cts: $(OUT_DIR)/5_cts.odb
 groute: $(OUT_DIR)/6_grt.odb
 droute: $(OUT_DIR)/7_route.odb
 eco: $(OUT_DIR)/8_eco.odb
 finish: $(FINISH_OUTPUTS)
+views: $(VIEW_TIMING) $(VIEW_LAYOUT)
 feed_points: signoff/pce.sources.toml
 
 # clock tree
@@ -42,7 +47,7 @@ $(OUT_DIR)/8_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
-# gds, abstract, liberty, netlist, spef and sdc
+# fill, parasitics and gds
 $(STAMPS)/finish: FORCE | $(OUT_DIR)/8_eco.odb
 	$(call content_stamp,,flow/finish.tcl $(BACKEND_INPUTS) $(PLATFORM)/rcx_patterns.rules checks/gds_layers.py \
 		$(KIT_OUTPUTS) $(OUT_DIR)/8_eco.odb)
@@ -50,6 +55,30 @@ $(STAMPS)/finish: FORCE | $(OUT_DIR)/8_eco.odb
 $(FINISH_OUTPUTS) &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# hand-off views
+$(STAMPS)/views: FORCE | $(FINISH_OUTPUTS) signoff/pce.sources.toml
+	$(call content_stamp,,flow/views.tcl flow/abstract.tcl $(BACKEND_INPUTS) constraints/pce_shift.sdc \
+		signoff/pce.sources.toml $(addprefix $(OUT_DIR)/6_final.,odb spef gds))
+
+# the timing model's sdc leaves out the port drivers
+$(VIEW_DIR)/pce_model.sdc: $(STAMPS)/views
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^\s*set_driving_cell' $(SDC_FILE) > $@
+
+# one session a corner
+$(VIEW_DIR)/pce_%.lib $(VIEW_DIR)/pce_%.spef: $(VIEW_DIR)/pce_model.sdc
+	@mkdir -p $(LOGS)
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEW_LAYOUT) &: $(STAMPS)/views
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_layout.log
+
+# track use of the routed block by layer and region
+tracks: $(FINISH_OUTPUTS)
+	@mkdir -p $(OUT_DIR)/reports
+	$(OPENROAD) scripts/route_tracks.tcl 2>&1 | tee $(OUT_DIR)/reports/route_tracks.txt
 
 # bump feed points for the drop analysis
 $(STAMPS)/feed_points: FORCE | $(OUT_DIR)/3_pdn.odb
@@ -60,6 +89,14 @@ signoff/pce.sources.toml: $(STAMPS)/feed_points
 
 # sign-off
 # the own checks write their misses into signoff/pending before the command reads it
-signoff: $(FINISH_OUTPUTS) signoff/pce.sources.toml
+signoff: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml
 	-$(MAKE) checks
-	signoff run signoff/pce.toml -j 8 --record --out $(SIGNOFF_OUT)/full
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/pce.toml -j 8 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	$(MAKE) ir-report
+	@exit $$(cat $(SIGNOFF_OUT)/full.status)
+
+# drop per rail and its map, from the sign-off run's drop analysis
+ir-report:
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT)/full signoff/pce.sources.toml signoff/pce.limits.toml \
+		$(SIGNOFF_OUT)/full/ir_map.png | tee $(SIGNOFF_OUT)/full/ir_report.txt

@@ -8,23 +8,6 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 set spef $out_dir/6_final.spef
 write_extracted_spef $out_dir/8_eco.odb $spef
 
-# liberty views, one session a corner
-# with both corners loaded the fast view takes the slow clock to output. The sdc's port drivers are left out, because
-# write_timing_model would count the clock port's driver into every arc.
-foreach corner {SS FF} {
-    run_session [list \
-        "set corners $corner" \
-        "set input_db $out_dir/8_eco.odb" \
-        "source $flow_dir/lib/corners.tcl" \
-        "source $flow_dir/lib/reports.tcl" \
-        "read_parasitics $spef" \
-        "set ::clock_tree_built 1" \
-        "proc set_driving_cell {args} {}" \
-        "read_constraints" \
-        "read_parasitics $spef" \
-        "write_timing_model -library_name pce_$corner $out_dir/6_final_$corner.lib"]
-}
-
 set input_db $out_dir/8_eco.odb
 source $flow_dir/lib/corners.tcl
 set block [ord::get_db_block]
@@ -50,12 +33,9 @@ read_parasitics $spef
 timing_summary 6_final
 clock_summary 6_final
 
-# hand-off views
+# final database
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
-write_sdc -no_timestamp $out_dir/6_final.sdc
-write_abstract_lef -bloat_occupied_layers $out_dir/6_final.lef
 
 # picture
 save_image -resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}] \
