@@ -819,3 +819,18 @@ DRAM and drain back-pressure, checks every drained chunk and every DRAM slot aga
 and measures the throughput figures as the interface specification defines them. Separate scripts run a
 scan shift simulation through every chain and a four-state reset simulation in which no control output is
 unknown after reset.
+
+Two mutants of the sign-off draw survive, and no test that keeps to the interface specification can catch
+them:
+
+* With the settle count condition of the ring node inverted, the settle after the acknowledge falls lasts
+  one ``ring_clk`` cycle instead of two, so each response is due one cycle earlier. The interface
+  specification bounds the response time only from above. Ready is still checked in every ring cycle from
+  the accepted request until the response is due, so an access that meets a core reset is done or answered
+  with status 3 as before. The second settle cycle covers the acknowledge and ready synchronizers resolving
+  one cycle apart after metastability, which a zero-delay simulation never produces.
+* With the ``DRAIN_SEQ`` write port of the drain enabled in reset, the first reset edge writes the last
+  register access into its stream's next sequence number. The ring node's captured access clears at that
+  edge, so at the second edge the port writes zero to stream 0 while the reset clears the others. A core
+  reset lasts at least three cycles, because the pin must stay low for four, so the mutant differs only
+  after a single-cycle reset.
