@@ -111,7 +111,7 @@ timing_summary 5_cts_before_repair
 # placement repaired with scan_en and test_mode held by case analysis, which leaves their nets unbuffered. The
 # margins stand for the routed wire, which is longer than the placement estimate: run 007 had 64 slew misses at
 # global route and 300 once routed.
-repair_design -slew_margin 20 -cap_margin 20
+repair_drive -slew_margin 20 -cap_margin 20
 
 # repair at both corners
 # setup repair stops after 30 iterations an endpoint, because an endpoint that sizing cannot reach otherwise holds it

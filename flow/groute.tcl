@@ -42,7 +42,7 @@ check_antennas -report_file $report_dir/6_grt_antennas.txt
 # repair on the routed parasitics
 # the repair runs outside the incremental window, because inside it every buffer is routed at once and the repair
 # slows to a crawl. Only the legalization is routed incrementally.
-repair_design -slew_margin 20 -cap_margin 20
+repair_drive -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 30 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70
 global_route -start_incremental

@@ -42,9 +42,18 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # the flow times the scan paths in the functional session, so scan_en is freed after each read and the shift
-# paths get their hold repair at functional skew. test_mode is freed too, because a net held by case analysis
-# carries no slew, so its buffers and the reset bypass nets that it selects were never repaired (run 007).
+# paths get their hold repair at functional skew
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports scan_en]
+}
+
+# drive repair with test_mode free
+# a net held by case analysis carries no slew, so the test_mode net and the reset bypass nets that it selects were
+# never buffered (run 007). It is freed for the drive repair only, because with it free the reset ports reach every
+# register through the bypass within one core period, a path that exists only in shift mode.
+proc repair_drive {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
 }
