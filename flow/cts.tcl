@@ -87,6 +87,222 @@ foreach entry $sram_clocks {
 }
 global_connect
 
+# scan chains by leaf clock
+# placement stitched the chains by position alone, so neighbours often sat on leaf nets up to 100 ps apart and
+# hold repair buffered those links. Each chain keeps its flops and ports and is stitched again one leaf net after
+# another, along a path down the west half of its flops and back up the east half, since both scan ports are on
+# the north edge.
+
+# the flop or scan_in port behind a scan input, the net next to that port, and the buffers in between
+proc scan_source {inst} {
+    set net [[$inst findITerm SI] getNet]
+    set head_net $net
+    set repeaters {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms] != 1} {
+                error "scan input of [$inst getName] comes from no cell and no port"
+            }
+            return [list [[lindex $bterms 0] getName] $head_net $repeaters]
+        }
+        set driver_inst [$driver getInst]
+        set master_name [[$driver_inst getMaster] getName]
+        if {[string match SDF* $master_name]} {
+            return [list $driver_inst $head_net $repeaters]
+        }
+        if {![string match BUF* $master_name]} {
+            error "scan input of [$inst getName] comes from $master_name [$driver_inst getName]"
+        }
+        lappend repeaters $driver_inst
+        set head_net $net
+        set net [[$driver_inst findITerm A] getNet]
+    }
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+    }
+}
+
+# buffers that drive one scan input alone
+# the resizer removes them before the chains are stitched again. Destroyed in odb after the stitch, they crashed
+# the repair_design below (signal 11 in repairDriver).
+set scan_buffers {}
+foreach inst $scan_flops {
+    foreach repeater [lindex [scan_source $inst] 2] {
+        set output [[$repeater findITerm Y] getNet]
+        set input [[$repeater findITerm A] getNet]
+        if {[$output getITermCount] == 2 && [$output getBTermCount] == 0 && [$input getBTermCount] == 0} {
+            lappend scan_buffers [$repeater getName]
+        }
+    }
+}
+set scan_buffers [lsort -unique $scan_buffers]
+set cell_count [llength [$block getInsts]]
+if {[llength $scan_buffers] > 0} {
+    remove_buffers {*}$scan_buffers
+}
+if {[llength [$block getInsts]] != $cell_count - [llength $scan_buffers]} {
+    error "remove_buffers took [expr {$cell_count - [llength [$block getInsts]]}] cells, not the [llength $scan_buffers] scan buffers"
+}
+puts "removed [llength $scan_buffers] buffers that drove only scan inputs"
+
+set successors [dict create]
+set head_nets [dict create]
+set scan_repeaters {}
+foreach inst $scan_flops {
+    lassign [scan_source $inst] source head_net repeaters
+    if {[string match scan_in* $source]} {
+        dict set head_nets $source $head_net
+    }
+    lappend scan_repeaters {*}$repeaters
+    if {[dict exists $successors $source]} {
+        error "[expr {[string match scan_in* $source] ? $source : [$source getName]}] drives two scan inputs"
+    }
+    dict set successors $source $inst
+}
+
+proc chain_end_allowed {inst clock outputs} {
+    set sta_inst [get_cells [$inst getName]]
+    set data_pin [get_pins -of_objects $sta_inst -filter "lib_pin_name == D"]
+    foreach path_end [find_timing_paths -to $data_pin -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint -path_delay max] {
+        set start_clock [get_property $path_end startpoint_clock]
+        if {$start_clock eq "" || [get_full_name $start_clock] ne $clock} {
+            return 0
+        }
+        if {[get_property [get_property $path_end startpoint] is_port]} {
+            return 0
+        }
+    }
+    if {[llength [find_timing_paths -from $sta_inst -to $outputs -path_delay max -group_path_count 1]] > 0} {
+        return 0
+    }
+    return 1
+}
+
+proc link_summary {chains} {
+    set links 0
+    set shared 0
+    set length 0
+    foreach flops $chains {
+        foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+            incr links
+            if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
+                incr shared
+            }
+            lassign [$from getLocation] from_x from_y
+            lassign [$to getLocation] to_x to_y
+            incr length [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+        }
+    }
+    return [list $links $shared [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# the old last flop of each chain reaches its scan_out, so only the other outputs tell an edge register
+set functional_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend functional_outputs $port
+    }
+}
+
+set placed_chains {}
+set leaf_chains {}
+set chain 0
+while {[dict exists $successors "scan_in\[$chain\]"]} {
+    set flops {}
+    set inst [dict get $successors "scan_in\[$chain\]"]
+    while {1} {
+        lappend flops $inst
+        if {![dict exists $successors $inst]} {
+            break
+        }
+        set inst [dict get $successors $inst]
+    }
+    lappend placed_chains $flops
+    set clock [get_full_name [lindex [get_property [get_pins -of_objects [get_cells [[lindex $flops 0] getName]] -filter "lib_pin_name == CLK"] clocks] 0]]
+
+    # path position
+    set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 0] $inst}]]
+    set half [expr {[llength $flops] / 2}]
+    set path {}
+    set index 0
+    foreach entry $by_x {
+        set inst [lindex $entry 1]
+        set y [lindex [$inst getLocation] 1]
+        set east [expr {$index >= $half}]
+        lappend path [list $east [expr {$east ? $y : -$y}] $inst]
+        incr index
+    }
+    set path [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $path]] {lindex $entry 2}]
+
+    # leaf groups, in the order that the path meets them
+    set groups [dict create]
+    foreach inst $path {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set ordered [concat {*}[dict values $groups]]
+
+    # a synchronizer's first stage or an edge register must not drive scan_out
+    set last [expr {[llength $ordered] - 1}]
+    while {$last > 0 && ![chain_end_allowed [lindex $ordered $last] $clock $functional_outputs]} {
+        incr last -1
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    lappend leaf_chains $ordered
+
+    # stitch
+    set previous [dict get $head_nets "scan_in\[$chain\]"]
+    foreach inst $ordered {
+        set scan_pin [$inst findITerm SI]
+        if {[$scan_pin getNet] ne $previous} {
+            $scan_pin disconnect
+            $scan_pin connect $previous
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # scan_out stays behind its buffers, whose first one moves to the new last flop
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set tail_pin NULL
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set tail_pin [[$driver getInst] findITerm A]
+        set net [$tail_pin getNet]
+    }
+    if {$tail_pin eq "NULL" || $driver eq "NULL" || [$driver getInst] ne [lindex $flops end]} {
+        error "scan_out\[$chain\] is not driven through buffers from the last flop of its chain"
+    }
+    if {$net ne $previous} {
+        $tail_pin disconnect
+        $tail_pin connect $previous
+    }
+    puts "chain $chain: [llength $ordered] flops on [dict size $groups] leaf nets of $clock, to [[lindex $ordered end] getName]"
+    incr chain
+}
+if {[llength [concat {*}$leaf_chains]] != [dict size $successors]} {
+    error "[llength [concat {*}$leaf_chains]] flops on $chain chains, but [dict size $successors] scan flops"
+}
+
+# every buffer left on a scan path keeps a load of its own
+foreach inst [lsort -unique $scan_repeaters] {
+    if {[[[$inst findITerm Y] getNet] getITermCount] < 2} {
+        error "[$inst getName] drives nothing once the chains are stitched again"
+    }
+}
+
+lassign [link_summary $placed_chains] links shared length
+puts [format "scan links as placed: %d, %d on one leaf net, %.0f um" $links $shared $length]
+lassign [link_summary $leaf_chains] links shared length
+puts [format "scan links by leaf: %d, %d on one leaf net, %.0f um" $links $shared $length]
+
 # port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
