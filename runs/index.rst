@@ -117,3 +117,4 @@ Records
    005_first_full_pass
    006_sram_clock_lead
    007_clock_routing_and_names
+   007_scan_by_leaf
