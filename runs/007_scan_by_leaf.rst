@@ -93,7 +93,8 @@ spread out. Run 007 had 970 such links.
 
 The floorplan check passed on the trial's ``5_cts.odb``: 26 chains on their own clocks, 448 flops at
 most, every one of 11,173 flops on a chain, each chain ending at its own scan output, and no last flop
-driving a functional port.
+driving a functional port. The scan shift simulation (``checks/scan_shift.sh``) on the same database shifted
+every chain with no mismatch: ``scan_shift: PASS, 26 chains, longest 448 flops``.
 
 Not checked
 -----------
