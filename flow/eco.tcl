@@ -70,17 +70,19 @@ set swaps_setup 0
 set swaps_hold 0
 for {set round 1} {$round <= 6} {incr round} {
     set swapped 0
+    set cells {}
     foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        foreach name [path_cells $path_end] {
-            set inst [$block findInst $name]
-            if {[$inst isDoNotTouch]} {
-                continue
-            }
-            set twin [flavor_twin [$inst getMaster] SL]
-            if {$twin ne "NULL"} {
-                $inst swapMaster $twin
-                incr swapped
-            }
+        lappend cells {*}[path_cells $path_end]
+    }
+    foreach name [lsort -unique $cells] {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set twin [flavor_twin [$inst getMaster] SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr swapped
         }
     }
     puts "setup round $round: $swapped cells to SLVT, worst slack [picoseconds [sta::worst_slack_scene [sta::find_scene SS] max]] ps"
@@ -91,18 +93,20 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 for {set round 1} {$round <= 3} {incr round} {
     set swapped 0
+    set cells {}
     foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        foreach name [path_cells $path_end] {
-            set inst [$block findInst $name]
-            set twin [flavor_twin [$inst getMaster] L]
-            if {$twin eq "NULL"} {
-                continue
-            }
-            set setup_slack [sta::time_ui_sta [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]]
-            if {$setup_slack > 30e-12} {
-                $inst swapMaster $twin
-                incr swapped
-            }
+        lappend cells {*}[path_cells $path_end]
+    }
+    foreach name [lsort -unique $cells] {
+        set inst [$block findInst $name]
+        set twin [flavor_twin [$inst getMaster] L]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        set setup_slack [sta::time_ui_sta [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]]
+        if {$setup_slack > 30e-12} {
+            $inst swapMaster $twin
+            incr swapped
         }
     }
     puts "hold round $round: $swapped cells to LVT, worst slack [picoseconds [sta::worst_slack_scene [sta::find_scene FF] min]] ps"
@@ -162,25 +166,30 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_utilization 70
 set buffers_hold [new_cells $names_before]
 
 # endpoints that the repair gives up on (RSZ-0064) get a delay cell ahead of the pin, as long as 40 ps of setup
-# slack stays at the endpoint
+# slack stays at the endpoint. The endpoints are collected before any slack is read, because a slack query
+# re-times the design and frees the path ends, and reading one afterwards crashes.
 set delay_cells {}
 for {set round 1} {$round <= 3} {incr round} {
-    set endpoints {}
+    set pins [dict create]
     foreach path_end [find_timing_paths -path_delay min -scenes {SS FF} -group_path_count 200 -endpoint_path_count 1 \
                           -slack_max 0] {
         set pin [get_property $path_end endpoint]
-        if {![$pin is_top_level_port] && [get_full_name $pin] ni $endpoints \
-                && [sta::time_ui_sta [get_property $pin slack_max]] > 40e-12} {
-            lappend endpoints [get_full_name $pin]
+        if {![$pin is_top_level_port]} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    set endpoints {}
+    dict for {name pin} $pins {
+        if {[sta::time_ui_sta [get_property $pin slack_max]] > 40e-12} {
+            lappend endpoints $pin
         }
     }
     foreach pin $endpoints {
         set name eco_hold_[llength $delay_cells]
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name $name \
-            -net_name ${name}_net
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name $name -net_name ${name}_net
         lappend delay_cells $name
     }
-    puts "delay cell round $round: [llength $endpoints] endpoints"
+    puts "delay cell round $round: [llength $endpoints] of [dict size $pins] endpoints"
     if {[llength $endpoints] == 0} {
         break
     }
