@@ -17,14 +17,12 @@ set ::clock_tree_built 1
 read_constraints
 read_parasitics $spef
 
-# functional view
-# read_constraints frees test_mode for the slew repair, and the reset bypass then puts each reset port straight onto
-# flop data pins, a path that exists only in test mode (-479 ps at SS on run 007's routed block). Setup swaps, hold
-# repair and the setup and hold figures hold test_mode at 0, as the functional mode does.
+# figures
+# timing holds test_mode at 0, as the functional mode does, and the slew and capacitance counts take it free, as the
+# drive repair does
 proc eco_figures {} {
     set slow [sta::find_scene SS]
     set fast [sta::find_scene FF]
-    set_case_analysis 0 [get_ports test_mode]
     set figures [list \
         [picoseconds [sta::worst_slack_scene $slow max]] \
         [picoseconds [sta::total_negative_slack_scene_cmd $slow max]] \
@@ -32,6 +30,7 @@ proc eco_figures {} {
         [picoseconds [sta::worst_slack_scene $slow min]]]
     unset_case_analysis [get_ports test_mode]
     lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports test_mode]
     return $figures
 }
 set figures_routed [eco_figures]
@@ -65,7 +64,6 @@ proc path_cells {path_end} {
     }
     return $cells
 }
-set_case_analysis 0 [get_ports test_mode]
 set swaps_setup 0
 set swaps_hold 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -116,7 +114,6 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-unset_case_analysis [get_ports test_mode]
 set figures_swapped [eco_figures]
 
 # incremental window
@@ -152,7 +149,7 @@ proc new_cells {names_before} {
 
 # slew and capacitance left by routing
 # new nets have no parasitics until the second extraction, so the repair warns with EST-0027
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
+repair_drive -slew_margin 20 -cap_margin 20 -max_utilization 70
 set buffers_slew [new_cells $masters_before]
 
 # hold at both corners
@@ -161,7 +158,6 @@ set names_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
-set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_utilization 70
 set buffers_hold [new_cells $names_before]
 
@@ -194,7 +190,6 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
-unset_case_analysis [get_ports test_mode]
 
 # legalize
 # cells that were there before and kept their master are locked, so only the new and resized cells move
@@ -218,10 +213,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets to route again
-# the sign-off routing check found a Corner_Spacing marker on M4 at (68.388, 9.636) um between _10888_ and net11526
-# of run 007, which the router does not report, so the two nets are torn up by name. In another netlist the names
-# may belong to other nets, which costs only their reroute.
-set marker_nets {_10888_ net11526}
 set reroute [dict create]
 foreach inst $touched {
     foreach iterm [$inst getITerms] {
@@ -229,13 +220,6 @@ foreach inst $touched {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set reroute [$net getName] 1
         }
-    }
-}
-foreach name $marker_nets {
-    if {[$block findNet $name] ne "NULL"} {
-        dict set reroute $name 1
-    } else {
-        puts "marker net $name is not in this netlist"
     }
 }
 proc destroy_wires {names} {
