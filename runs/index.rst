@@ -103,6 +103,16 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 67,911
      - 9,838
+   * - 007, leaf stitch
+     - fa2a595, trial
+     - clock tree, on run 007's placement
+     - -44.3
+     - -1,148
+     - +4.6 (SS), -3.8 (FF)
+     - not routed
+     - not routed
+     - 64,795
+     - 9,490
 
 Records
 -------
