@@ -113,6 +113,16 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - not routed
      - 64,795
      - 9,490
+   * - 008
+     - 083634d, RTL c57636c
+     - GDS and sign-off
+     - +0.1
+     - 0
+     - +11.2 (SS), -0.0 (FF)
+     - 0
+     - 0 (router)
+     - 65,533
+     - 9,572
 
 Records
 -------
@@ -128,3 +138,4 @@ Records
    006_sram_clock_lead
    007_clock_routing_and_names
    007_scan_by_leaf
+   008_closure

@@ -1,0 +1,146 @@
+Run 008: registered read request, scan chains by leaf clock, pin buffers and a rerouting ECO
+==========================================================================================
+
+Run 008 takes run 007's misses by class. The RTL registers the next read request a cycle ahead in the
+hazard tracker (c57636c), so that ``axi_arready`` only enables the address register. The flow repairs the
+``test_mode`` nets for slew, keeps a 20 % slew and capacitance margin at the tree and global route repairs,
+puts a root buffer beside the ``clk`` and ``ft_clk`` pins, stitches the scan chains again by leaf clock
+once the tree is built, balances the two ``ft_clk`` branches before global routing, and makes the ECO stage
+a round that buffers, places and routes again on the routed block.
+
+Every stage ran by ``make`` in one clone of the repository, which was brought up to the newest commit before
+each stage started, so that each stage ran the committed script of its time. Synthesis to placement ran at
+commit 8a260b8, the clock tree at b7a50db, global routing at d87ba02, detailed routing at e88e3ef and the
+ECO stage and everything after it at the commit named in the sign-off section. The stage stamps hash
+contents only, so a final ``make signoff`` in that clone found every earlier stage up to date.
+
+Read request
+------------
+
+Run 007 missed setup by 29.8 ps at SS on 36 paths from ``axi_arready`` through three OR4 gates of the read
+request arbitration (the spill conflict compare) into the ``axi_araddr`` registers. The hazard tracker now
+registers the request (valid, entry and burst half) every cycle. A take clears the registered valid for one
+cycle, since the pointer moves at the end of the take cycle, which costs nothing because each request covers
+a 64-beat burst. The bench passed all runs at 1000 and 977 beats per kcycle, coverage and the mutants check
+passed, and synthesis gave 53,898 cells against 53,997. No ``axi_arready`` path appears among the failing
+paths of any later stage.
+
+Test mode and the reset bypass
+------------------------------
+
+Freeing ``test_mode`` in the flow's whole timing view, so that its nets would be repaired for slew, put
+every reset port onto the register data pins through the reset bypass within one core period. The first
+clock tree stage of this run read this before repair and was stopped:
+
+.. code-block:: text
+
+   -275.1 ps, TNS -624,475 ps   link_rst_n (input port) -> input9456 -> NAND2 -> ... -> u_directory.older[0][1]_reg/D
+
+That path exists only in shift mode, where it has a whole shift period. ``test_mode`` is now freed for the
+drive repairs alone (``repair_drive`` in the flow's corner set-up) and held at 0 for timing.
+
+Clock tree
+----------
+
+The second start added the root buffers at the clock pins and was stopped for the third, which also
+stitches the scan chains again by leaf clock (``runs/007_scan_by_leaf.rst``). In the third, 275 buffers
+that drove one scan input alone were removed, and 9,848 of 11,154 scan links joined flops on one leaf net
+(4,181 as placed), with 33,829 um of link wire against 110,618 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the clock tree stage
+     - run 007
+     - run 008
+   * - setup at SS before repair
+     - -67.4 ps, TNS -64,282 ps
+     - -62.7 ps, TNS -13,196 ps
+   * - setup at SS after repair
+     - -48.4 ps, TNS -1,176 ps
+     - -0.7 ps, TNS -0.7 ps
+   * - hold at SS and FF after repair
+     - +4.6 ps, -3.8 ps
+     - +19.7 ps, -3.5 ps
+   * - cells
+     - 66,903
+     - 64,109
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 8,791
+     - 6,167
+   * - hold buffers on scan inputs alone
+     - 2,493
+     - 411
+   * - ``clk`` mean arrival and skew at SS
+     - 407.3 ps, 73.0 ps
+     - 323.0 ps, 77.1 ps
+   * - ``clk`` port registers from the mean at SS
+     - 45.4 ps
+     - 31.4 ps
+   * - ``ft_clk`` skew and port registers from the mean at SS
+     - 29.2 ps, 14.9 ps
+     - 85.3 ps, 44.6 ps
+
+The pin buffer took 84 ps off the mean ``clk`` arrival. The ``ft_clk`` tree of this placement had two
+branches, one for the ``ft_in`` registers on the south edge and one for the ``ft_out`` registers in the
+bank row, and the tree builder left the south one 53 ps ahead. Global routing now starts by putting delay
+buffers ahead of the earlier branch until the branch means lie within 10 ps. On this tree two buffers took
+the ``ft_clk`` skew at SS from 85.3 to 41.6 ps and the port registers from 44.6 to 25.4 ps from the mean.
+
+Global route
+------------
+
+Global routing ended with no overflow. The setup repair reached -4.4 ps on 5 endpoints, and the hold repair
+that follows it then left -76.8 ps:
+
+.. code-block:: text
+
+   SS  setup wns    -44.0 ps  tns   -18281.2 ps   hold wns      9.5 ps   (before repair)
+   FF                                              hold wns    -68.5 ps
+   SS  setup wns    -76.8 ps  tns     -204.3 ps   hold wns     16.5 ps   (after repair)
+   FF                                              hold wns      0.9 ps
+
+   -76.8  g_bank[0].u_bank.ingress_data[174]_reg -> g_bank[2].u_bank.u_high.u_macro/wd_in[46]
+          five HB4xp67 delay cells on the path, hold19218 taking 257 ps into 18.7 fF of wire
+
+The delay cells that the hold repair adds are timed on the placement estimate until they are routed, and
+the weak HB4xp67 then drives a long wire. The ``clk`` tree also spread from 77.1 to 119.3 ps of skew,
+with the port registers up to 54.4 ps from the mean.
+
+A setup repair in the ECO stage, inside its incremental global route, was tried on run 007's routed block:
+the incremental route of 1,153 nets had not finished after 21 minutes in maze routing, so the ECO stage does
+not repair setup by buffering.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing took 52 minutes on 14 threads and ended with no violation. The ECO stage was first run as
+a rerouting round (commit 0e97b90). After its Vt swaps it added 190 buffers and resized 29 cells for 235
+slew and 2 capacitance misses, and 20 hold buffers, which took hold at FF from -4.0 to +5.0 ps. Its detailed
+route then stopped with DRT-1231 on the scan enable pins of untouched flops:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_directory.abort_fetch_entry\[2\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_ingress.line3_data\[21\]_reg/SE does not have access point
+
+The round then tore up the named net, the scan enable net of all 11,180 scan flops, and routed again. That
+route stalled at 7,842 violations from its 4th to its 64th iteration (2,745 shorts and 846 corner spacing
+markers among them, on M2 to M7), and the stage was stopped. The ECO stage went back to in-place swaps
+(083634d), with hold misses now moving a cell one flavor slower, LVT to RVT where the flow reads the RVT
+view.
+
+.. code-block:: text
+
+                             routed        eco
+   setup wns SS ps           -111.0        0.1
+   setup tns SS ps           -680.1        0.0
+   hold wns FF ps              -4.0       -0.0
+   hold wns SS ps               5.9       11.2
+   slew violations               67         62
+   capacitance violations         1          1
+
+166 cells moved to SLVT in two rounds and one to RVT. SLVT cells are 3.1 % of 65,533. The worst hold path
+left at FF runs from the ``scan_in[7]`` port through its input buffer to the first flop of chain 7, a path
+that exists in shift mode only and that the flow times in its functional view.
