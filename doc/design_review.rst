@@ -63,7 +63,7 @@ First review
      - The four ready inputs drive their edge registers' load enables directly, on a budgeted path.
      - bench run random: single-cycle ready drops on every output channel, and timing of the ready paths
        (run 007: ``drn_ready``, ``axi_awready`` and ``axi_wready`` meet setup at SS, ``axi_arready`` misses
-       by 29.8 ps, see C9)
+       by 29.8 ps, see C9; run 008: every ready path meets setup at SS in the flow)
    * - R7
      - A gated register group stops its clock in reset, and the scan flop has no reset pin, so
        ``drn_valid`` stays high through reset.
@@ -264,4 +264,51 @@ gate enables), and their records give cause and fix.
        ``axi_arready`` only enables the address register. A take clears the registered valid for one
        cycle, which costs nothing because each request covers a 64-beat burst. This is an RTL change after
        freeze with the run 007 report as its reason, and it is first built in run 008.
-     - bench and coverage on the changed RTL, and setup of the ``axi_arready`` paths in run 008
+     - bench, coverage and mutants on the changed RTL, and run 008, in which no ``axi_arready`` path fails
+       at any stage (setup at SS +0.1 ps after the ECO)
+   * - C10
+     - Placement stitched the scan chains by position alone, before the tree, so neighbours sat on leaf
+       nets up to 100 ps apart, and 2,493 of the 8,791 hold buffers after the tree served scan inputs
+       alone (run 007).
+     - medium
+     - The clock tree stage stitches each chain again by leaf clock net once the tree is built, keeping
+       its flops, clock and ports (flow commit fa2a595).
+     - run 008: 9,848 of 11,154 links on one leaf net, 6,167 hold buffers after the tree (411 on scan
+       inputs alone), the floorplan check and the scan shift simulation
+   * - C11
+     - The ``clk`` port drove 150 um of wire to a root buffer near the centre of its sinks, with 107 ps of
+       delay and a 208 ps slew at the root (run 007).
+     - low
+     - A root buffer stands beside each of the ``clk`` and ``ft_clk`` pins (flow commit c90e424).
+     - run 008: mean ``clk`` arrival at SS 323.0 ps after the tree, against 407.3 ps in run 007
+   * - C12
+     - The tree builder left the ``ft_clk`` branch of the ``ft_in`` registers 53 ps ahead of the branch
+       of the ``ft_out`` registers, with port registers 44.6 ps from the mean against the limit of 50
+       (run 008).
+     - medium
+     - Delay buffers go in ahead of the earlier branch before global routing, until the branch means lie
+       within 10 ps (flow commit d87ba02).
+     - open: 41.6 ps of skew and 25.4 ps of port register spread on the tree, but 45.3 ps of spread at SS
+       in the routed block (run 008)
+   * - C13
+     - The ``clk`` tree spreads between the tree and the routed block: skew 77.1 to 127.5 ps and port
+       registers 31.4 to 66.9 ps from the mean at SS, against the limit of 45.5 (run 008).
+     - high
+     - None yet.
+     - open (run 008)
+   * - C14
+     - The ECO stage cannot add cells to the routed block. A rerouting round stopped on scan enable pins
+       without access (DRT-1231), and with the scan enable net torn up the router stalled at 7,842
+       violations (run 008).
+     - medium
+     - The stage swaps cells in place between RVT, LVT and SLVT (flow commit 083634d), so slew misses that
+       routing leaves stay (62 pins at SS in run 008).
+     - open (run 008)
+   * - C15
+     - Stripes drain one at a time, and a 128-beat drain took 461 cycles on average with ``drn_ready``
+       held high, so the spill rate fell to 427 beats per kcycle in the round of chunks that close the
+       stripes of all 32 streams.
+     - medium
+     - None. The rate over two whole stripes a stream, closes and drains included, is 926 beats per
+       kcycle against 700.
+     - spill-rate check (run 008 sign-off); open as a weakness of short windows around a close
