@@ -790,11 +790,21 @@ the table of runs in ``runs/`` gives them.
      - 55,626
      - 66,903
      - 67,911
+   * - 008
+     - c57636c
+     - 53,898
+     - 55,449
+     - 64,109
+     - 65,533
 
 Run 004 reused the synthesis inputs of run 003, and run 006 the placement of run 005. The hold selects
 that came with the registered clock gate enables of run 003 added about 3,600 cells. From placement to the
 repaired tree, run 007 adds 1,465 cells with the tree and 9,812 in its timing and drive repair, which in
-run 005 went mostly to hold buffers on the SRAM data inputs.
+run 005 went mostly to hold buffers on the SRAM data inputs. Run 008 stitches the scan chains again by
+leaf clock once the tree is built, which takes the hold buffers after the tree from 8,791 to 6,167 and the
+repaired tree from 66,903 to 64,109 cells, and its routed block has 65,533 cells against 67,911. This
+recovered area (9,572 um2 of cells routed against 9,838) is counted as such and is not a change of the
+planned size.
 
 ``NUM_BANKS`` stays at 4, with its 11 macros. Nothing was padded or cut to approach the estimate, and
 the outline, frozen from the synthesized area at 47 % utilization, is unchanged by the correction.
