@@ -144,3 +144,61 @@ view.
 166 cells moved to SLVT in two rounds and one to RVT. SLVT cells are 3.1 % of 65,533. The worst hold path
 left at FF runs from the ``scan_in[7]`` port through its input buffer to the first flop of chain 7, a path
 that exists in shift mode only and that the flow times in its functional view.
+
+Hold buffers and clocks
+-----------------------
+
+``scripts/hold_buffers.tcl`` counts the hold repair's cells by the endpoints in their fan-out
+(``runs/007_hold_buffers.txt``, ``runs/008_hold_buffers.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - hold buffers
+     - 007, tree
+     - 007, routed
+     - 008, tree
+     - 008, routed
+   * - in all
+     - 8,791
+     - 9,002
+     - 6,167
+     - 6,984
+   * - serving SRAM inputs alone
+     - 1,056
+     - 1,067
+     - 715
+     - 933
+   * - serving registers alone
+     - 1,279
+     - 1,309
+     - 1,807
+     - 1,857
+   * - serving scan inputs alone
+     - 2,493
+     - 2,551
+     - 411
+     - 426
+   * - serving SRAM and register inputs
+     - 2,917
+     - 2,995
+     - 3,108
+     - 3,640
+
+The SRAM inputs still carry the longest chains, 3.7 buffers on average in the routed block, because the
+bank SRAMs are clocked 33 to 90 ps after the mean register and hold their inputs 50 ps.
+
+.. code-block:: text
+
+   clock     corner  flops    min ps    max ps   mean ps  skew ps    ports  port dev ps
+   clk       SS      10740     274.3     401.8     316.1    127.5     1786         66.9
+   clk       FF      10740     189.3     285.7     219.2     96.3     1786         48.2
+   ft_clk    SS        274     185.2     255.9     210.6     70.7      273         45.3
+   ft_clk    FF        274     125.7     210.2     161.8     84.5      273         48.3
+   ring_clk  SS        166     168.2     183.3     175.3     15.1      124          8.0
+
+The ``clk`` tree kept its shape through the tree stage but not through routing: its skew went from 77.1
+ps after the tree to 119.3 ps at global route and 127.5 ps routed, and the port registers from 31.4 to
+66.9 ps from the mean, against the sign-off limit of 45.5 ps. Run 007's tree held (73.0, 79.7 and 76.6
+ps). The cause was not found in this run.
