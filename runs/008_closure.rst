@@ -201,4 +201,7 @@ bank SRAMs are clocked 33 to 90 ps after the mean register and hold their inputs
 The ``clk`` tree kept its shape through the tree stage but not through routing: its skew went from 77.1
 ps after the tree to 119.3 ps at global route and 127.5 ps routed, and the port registers from 31.4 to
 66.9 ps from the mean, against the sign-off limit of 45.5 ps. Run 007's tree held (73.0, 79.7 and 76.6
-ps). The cause was not found in this run.
+ps). The top of the tree is not where it spread: the outputs of ``clkbuf_0_clk``, of the two first-level
+buffers and of the register-tree root arrive within 8 ps of the tree stage's estimate in the routed block
+(for example ``clkbuf_0_clk_regs`` 214.7 ps estimated, 209.0 ps routed). The spread arises below them, in
+the leaf and gated branches, and its cause was not found in this run.
