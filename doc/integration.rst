@@ -7,9 +7,10 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
-Every figure below names the run in ``runs/`` that made it. The latest is run 007 (flow commit f3cbebb,
-RTL commit 7ffc158). Its block is 252.018 x 189.000 um, and its hand-off views carry the pin geometry to the
-nanometre. Run 007 is not signed off, and its misses are listed in ``signoff/pending``.
+Every figure below names the run in ``runs/`` that made it. The latest is run 008 (flow commit 083634d,
+RTL commit c57636c), whose layout the hand-off views of release 1.0 are built from. Its block is 252.018 x
+189.000 um, and its views carry the pin geometry to the nanometre. Run 008 is not signed off, and its
+misses are listed in ``signoff/pending``. Figures of earlier runs are named as such.
 
 Pins
 ----
@@ -114,9 +115,10 @@ the other ring nodes with ``ring_clk``. Each clock has its own tree inside the b
 
 Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
 must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
-registers. The figures are from the run 007 sign-off on the routed and extracted block. The spread is the
+registers. The figures are from the run 008 sign-off on the routed and extracted block. The spread is the
 largest distance of a port register from the mean, which sign-off holds within 5 % of the period at every
-corner.
+corner. Run 008 misses that limit on ``clk`` at SS, TT and FF (two registers of ``bank_read_data``), which
+stands open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -129,27 +131,28 @@ corner.
      - port registers
      - spread at SS (ps)
    * - ``clk``
-     - 380.5
-     - 286.1
-     - 239.0
-     - 1,784
-     - 40.5
+     - 316.1
+     - 252.2
+     - 219.2
+     - 1,786
+     - 66.9
    * - ``ft_clk``
-     - 180.1
-     - 137.3
-     - 115.7
+     - 210.6
+     - 178.0
+     - 161.8
      - 273
-     - 23.3
+     - 45.3
    * - ``ring_clk``
-     - 175.6
-     - 131.1
-     - 108.3
-     - 125
-     - 5.2
+     - 175.3
+     - 131.3
+     - 108.8
+     - 124
+     - 8.0
 
-Over all registers at SS the ``clk`` tree arrives from 332.6 to 409.2 ps, ``ft_clk`` from 157.1 to 203.4 ps
-and ``ring_clk`` from 169.9 to 180.9 ps. The bank SRAMs are clocked up to 444.5 ps. The Liberty models time
-every port against the clock pin, so a top that reads them already sees these delays.
+Over all registers at SS the ``clk`` tree arrives from 274.3 to 401.8 ps, ``ft_clk`` from 185.2 to 255.9 ps
+and ``ring_clk`` from 168.2 to 183.3 ps, in the flow's final report of run 008. The bank SRAMs are clocked
+up to 406.3 ps. The Liberty models time every port against the clock pin, so a top that reads them already
+sees these delays.
 
 Port budgets
 ------------
@@ -217,9 +220,10 @@ The percentages are of the period of the port's clock, rounded up to a whole pic
 chain's period in the functional mode, where they are idle. In the shift mode every port has half of the
 10 ns shift period outside, and every port path meets setup by more than 4.1 ns.
 
-The two port misses of run 007 are both on ``axi_arready``. Setup misses by 29.8 ps on 36 paths into the read
-address registers, and hold misses by 0.9 ps into ``axi_arvalid_reg`` at FF. The RTL of the next run changes
-that path, as the Goshawk-PCE design review records.
+The two port misses of run 007 were both on ``axi_arready``: setup by 29.8 ps on 36 paths into the read
+address registers, and hold by 0.9 ps into ``axi_arvalid_reg`` at FF. Run 008 registers the next read
+request a cycle ahead, as the Goshawk-PCE design review records, and every port path of run 008 meets setup
+and hold in its sign-off.
 
 The reset pins are asynchronous. Each is bounded by one period of its clock from the pin to the first flop
 of its synchronizer, and none has a hold check.
@@ -355,7 +359,7 @@ Test
 
 ``test_mode`` hands each reset pin straight to its domain's reset, so the tester holds the resets high
 during shift and controls them directly in capture. ``scan_en`` drives the SE pin of every clock gate, so
-every gated clock runs in shift. Every flop of the block is on a chain, 11,173 in run 007, and no chain
+every gated clock runs in shift. Every flop of the block is on a chain, 11,180 in run 008, and no chain
 mixes clocks.
 
 .. list-table::
@@ -383,9 +387,10 @@ mixes clocks.
      - 166
      - the ring side of the ring node and its synchronizers
 
-The longest chain loads in 448 shift cycles, 4.48 us at 100 MHz. The lengths are those of the run 007
+The longest chain loads in 448 shift cycles, 4.48 us at 100 MHz. The lengths are those of the run 008
 scan shift check on the final database, which shifted a pattern through every chain with no mismatch.
-The chains are stitched after placement, so their order is given only by the final netlist.
+The chains are stitched after placement and stitched again by leaf clock once the clock tree is built, so
+their order is given only by the final netlist.
 
 Power
 -----
@@ -417,13 +422,13 @@ own drop to about 4 % on the run 005 layout.
 
 The limit of 3 % static drop per rail holds from the chip's supply down to the cells, and the drops of
 the two levels add. The block's own share, measured from its feed points with ideal supplies there, was
-1.90 % on VDD (13.3 mV) and 1.95 % on VSS (13.6 mV) in the run 007 sign-off at TT. That leaves the chip
-1.05 % (7.4 mV) per rail from its supply to the feed points. The same analysis gave 1.98 % and 2.01 % on the
-run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
+1.868 % on VDD (13.07 mV) and 1.875 % on VSS (13.12 mV) in the run 008 sign-off at TT
+(``runs/008_ir_report.txt``). That leaves the chip 1.1 % (7.9 mV) per rail from its supply to the feed
+points. The same analysis gave 1.90 % and 1.95 % in run 007 and 1.98 % and 2.01 % on the run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
 built uses, not a reserved budget, and a later layout must be checked against the chip's share again.
 
-The total power of the workload run at TT was 111.1 mW in the run 007 sign-off, with 72.7 mW in the macros,
-11.2 mW in the clock network, 13.0 mW in registers and 14.3 mW in combinational cells (1.6 mW of leakage
+The total power of the workload run at TT was 109.7 mW in the run 008 sign-off, with 72.7 mW in the macros,
+11.1 mW in the clock network, 12.6 mW in registers and 13.4 mW in combinational cells (1.6 mW of leakage
 included). Sign-off takes the macros' power from their Liberty views and from the figures for full access
 rate, which are 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and 0.5 mW for the
 ``fakeram_32x46``.
