@@ -205,3 +205,71 @@ ps). The top of the tree is not where it spread: the outputs of ``clkbuf_0_clk``
 buffers and of the register-tree root arrive within 8 ps of the tree stage's estimate in the routed block
 (for example ``clkbuf_0_clk_regs`` 214.7 ps estimated, 209.0 ps routed). The spread arises below them, in
 the leaf and gated branches, and its cause was not found in this run.
+
+Sign-off and release
+--------------------
+
+``make signoff`` ran in the same clone at commit bd0ec8b, with the earlier stages up to date: the hand-off
+views, the own checks, ``signoff run signoff/pce.toml -j 8 --record`` (95 minutes) and the IR report. A
+``signoff run signoff/pce.toml --release -j 6`` ran beside it on the same databases. The clone lay outside
+the project's folder, so the lock check found no lock to compare with and was not applicable in both runs;
+the lock check passes in the project's own folder.
+
+Own checks: four-state (no unknown control output in 5,803 cycles), latency (8 cycles), spill rate (926 beats
+per kcycle over 274,184 cycles with 64 stripes drained), floorplan and scan shift (26 chains, longest 448
+flops) passed. The targets check missed ``clk`` insertion (454.4 ps against 273), ``clk`` skew (173.8 ps
+against 45) and ``ft_clk`` skew (96.5 ps against 50), taken over every sink, SRAMs included.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pce (not signed off): 25 passed; failed: clocks, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record                                         (--record)
+   SIGNOFF FAIL pce (not signed off): 25 passed; failed: clocks, electrical, record; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults                                         (--release)
+
+   fail port_skew/func/SS/clk: 0.066861 ns (at most 0.04545), bank_read_data[531]_reg/CLK at 0.383, mean 0.3161
+   fail slew/func/TT 66.713 ps (at most 60), bank_read_data[618]_reg/CLK; 2 of 11180 pins over
+   fail slew/func/SS: 58 pins over; worst _55106_/B 0.562 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst hold19112/Y 26.98 fF (at most 23.04)
+
+Slack passed all 36 items: setup at SS +0.08 ps and hold at FF +1.2 ps, in both modes. Routing passed with no
+marker, drc, lvs, ir (1.87 % on each rail, an estimate on the SRAM power), power (109.7 mW at TT), gatesim,
+mutants, equiv, rtl, crossings, coverage (99.8 % of lines and branches), bench, sdc, constrained and
+exceptions passed. The clock pin slew at TT and the one capacitance pin were not in the pending list, so the
+record run ended in FAIL rather than OPEN. The release run also failed its record check, because it compared
+with run 007's figures, which the record run replaced while it ran. ``signoff/pending`` now lists every miss
+of this run with its figure, so the verdict on these databases would be OPEN; that was not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off figure
+     - run 007
+     - run 008
+   * - setup slack at SS
+     - -29.8 ps
+     - +0.08 ps
+   * - hold slack at FF
+     - -4.0 ps
+     - +1.2 ps
+   * - slew pins over at SS
+     - 300
+     - 58
+   * - ``clk`` port registers from the mean at SS
+     - 40.5 ps
+     - 66.9 ps
+   * - cell area
+     - 9,838 um2
+     - 9,572 um2
+   * - wire length
+     - 902,000 um
+     - 788,119 um
+   * - routing markers
+     - 1
+     - 0
+
+Not checked in this run: the protocol and pipeline models (``make model``), which no RTL change of this run
+touches beyond the hazard tracker's read request register; and CI's ``make test`` as a whole on a clean
+clone, whose parts (bench, coverage, mutants, placement, the early sign-off on the placed database and the
+floorplan check) each passed on this RTL and flow.
