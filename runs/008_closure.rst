@@ -210,7 +210,7 @@ Sign-off and release
 --------------------
 
 ``make signoff`` ran in the same clone at commit bd0ec8b, with the earlier stages up to date: the hand-off
-views, the own checks, ``signoff run signoff/pce.toml -j 8 --record`` (95 minutes) and the IR report. A
+views, the own checks, ``signoff run signoff/pce.toml -j 8 --record`` (about 95 minutes) and the IR report. A
 ``signoff run signoff/pce.toml --release -j 6`` ran beside it on the same databases. The clone lay outside
 the project's folder, so the lock check found no lock to compare with and was not applicable in both runs;
 the lock check passes in the project's own folder.
@@ -269,7 +269,6 @@ of this run with its figure, so the verdict on these databases would be OPEN; th
      - 1
      - 0
 
-Not checked in this run: the protocol and pipeline models (``make model``), which no RTL change of this run
-touches beyond the hazard tracker's read request register; and CI's ``make test`` as a whole on a clean
-clone, whose parts (bench, coverage, mutants, placement, the early sign-off on the placed database and the
-floorplan check) each passed on this RTL and flow.
+Not run for this record: the protocol and pipeline models (``make model``), and CI's ``make test`` as a
+whole on a clean clone, whose parts (bench, coverage, mutants, placement, the early sign-off on the placed
+database and the floorplan check) each passed on this RTL and flow.
