@@ -227,6 +227,9 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
+if {$fillers > 0} {
+    remove_fillers
+}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.25
@@ -270,8 +273,8 @@ if {[dict size $reroute] > 0} {
             break
         }
         set nets {}
+        # the router prints the pin with the database's own escapes, as findInst takes them
         foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$message\n$log"] {
-            set pin_name [string map {\\ {}} $pin_name]
             if {[regexp {^(.+)/([^/]+)$} $pin_name -> inst_name mterm]} {
                 set inst [$block findInst $inst_name]
                 if {$inst ne "NULL" && [[$inst findITerm $mterm] getNet] ne "NULL"} {
@@ -292,9 +295,6 @@ if {$violations > 0} {
 }
 
 # filler
-if {$fillers > 0} {
-    remove_fillers
-}
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 global_connect
 check_placement -verbose
