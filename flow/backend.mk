@@ -39,21 +39,13 @@ $(OUT_DIR)/7_route.odb: $(STAMPS)/droute
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-# eco on the routed block: edits and their routes, then the timing and last swaps in a session of their own
+# eco on the routed block
 $(STAMPS)/eco: FORCE | $(OUT_DIR)/7_route.odb
 	$(call content_stamp,,flow/eco.tcl flow/lib/eco.tcl $(BACKEND_INPUTS) $(PLATFORM)/rcx_patterns.rules $(OUT_DIR)/7_route.odb)
 
-$(OUT_DIR)/8_eco_route.odb: $(STAMPS)/eco
+$(OUT_DIR)/8_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_route.log
-
-$(STAMPS)/eco_timing: FORCE | $(OUT_DIR)/8_eco_route.odb
-	$(call content_stamp,,flow/eco_timing.tcl flow/lib/eco.tcl $(BACKEND_INPUTS) $(PLATFORM)/rcx_patterns.rules \
-		$(OUT_DIR)/8_eco_route.odb)
-
-$(OUT_DIR)/8_eco.odb: $(STAMPS)/eco_timing
-	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
 # fill, parasitics and gds
 $(STAMPS)/finish: FORCE | $(OUT_DIR)/8_eco.odb

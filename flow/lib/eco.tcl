@@ -1,4 +1,4 @@
-# procedures shared by the ECO stage's edit and timing sessions
+# procedures of the ECO stage: timing, port register arrivals, clock pin slew, figures and threshold swaps
 
 # timing with the extracted parasitics
 # the sdc's port loads are timed wrongly until the spef is read again after it
