@@ -294,16 +294,24 @@ gate enables), and their records give cause and fix.
      - The ``clk`` tree spreads between the tree and the routed block: skew 77.1 to 127.5 ps and port
        registers 31.4 to 66.9 ps from the mean at SS, against the limit of 45.5 (run 008).
      - high
-     - None yet.
-     - open (run 008)
+     - The two late port registers hang on bank 1's read clock, whose RVT clock gate sits 39 um from its
+       driver with 69.4 ps of clock pin slew. The ECO stage moves a clock gate behind late port
+       registers one flavor faster in place (flow commit 37fe27a): bank 1's read gate to SLVT, bank 2's
+       to LVT.
+     - open: 46.7 ps at SS, within the limit at TT and FF (run 009 sign-off); moving the register a
+       buffer level up took it to 38.1 ps in a trial but needs a reroute, which the ECO stage cannot do
+       (C14)
    * - C14
      - The ECO stage cannot add cells to the routed block. A rerouting round stopped on scan enable pins
        without access (DRT-1231), and with the scan enable net torn up the router stalled at 7,842
        violations (run 008).
      - medium
      - The stage swaps cells in place between RVT, LVT and SLVT (flow commit 083634d), so slew misses that
-       routing leaves stay (62 pins at SS in run 008).
-     - open (run 008)
+       routing leaves stay (62 pins at SS in run 008). Run 009 tried twice more: a detailed route of every
+       net from its guides ended clean but lost setup (-295.6 ps) to a drive-repair buffer timed without
+       parasitics and hold at FF (-8.4 ps) to the new wires; an incremental route of five clock nets
+       stopped again on the same two scan enable pins and ended with 248 markers.
+     - open (run 009)
    * - C15
      - Stripes drain one at a time, and a 128-beat drain took 461 cycles on average with ``drn_ready``
        held high, so the spill rate fell to 427 beats per kcycle in the round of chunks that close the

@@ -7,8 +7,9 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
-Every figure below names the run in ``runs/`` that made it. The latest is run 008 (flow commit 083634d,
-RTL commit c57636c), whose layout the hand-off views of release 1.0 are built from. Its block is 252.018 x
+Every figure below names the run in ``runs/`` that made it. Release 1.0's hand-off views are built from
+run 008 (flow commit 083634d, RTL commit c57636c). The latest run is 009 (flow commit 37fe27a), the same
+routed block with three clock gates swapped to faster flavors in place; ``make views`` builds its views. Its block is 252.018 x
 189.000 um, and its views carry the pin geometry to the nanometre. Run 008 is not signed off, and its
 misses are listed in ``signoff/pending``. Figures of earlier runs are named as such.
 
@@ -115,10 +116,10 @@ the other ring nodes with ``ring_clk``. Each clock has its own tree inside the b
 
 Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
 must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
-registers. The figures are from the run 008 sign-off on the routed and extracted block. The spread is the
+registers. The figures are from the run 009 sign-off on the routed and extracted block. The spread is the
 largest distance of a port register from the mean, which sign-off holds within 5 % of the period at every
-corner. Run 008 misses that limit on ``clk`` at SS, TT and FF (two registers of ``bank_read_data``), which
-stands open in ``signoff/pending``.
+corner. Run 009 misses that limit on ``clk`` at SS by 1.2 ps (``bank_read_data[531]_reg``), which stands
+open in ``signoff/pending``; run 008 missed it at every corner, by up to 21.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +132,11 @@ stands open in ``signoff/pending``.
      - port registers
      - spread at SS (ps)
    * - ``clk``
-     - 316.1
-     - 252.2
-     - 219.2
+     - 315.4
+     - 251.7
+     - 218.9
      - 1,786
-     - 66.9
+     - 46.7
    * - ``ft_clk``
      - 210.6
      - 178.0
@@ -149,9 +150,9 @@ stands open in ``signoff/pending``.
      - 124
      - 8.0
 
-Over all registers at SS the ``clk`` tree arrives from 274.3 to 401.8 ps, ``ft_clk`` from 185.2 to 255.9 ps
-and ``ring_clk`` from 168.2 to 183.3 ps, in the flow's final report of run 008. The bank SRAMs are clocked
-up to 406.3 ps. The Liberty models time every port against the clock pin, so a top that reads them already
+Over all registers at SS the ``clk`` tree arrives from 274.3 to 380.9 ps, ``ft_clk`` from 185.2 to 255.9 ps
+and ``ring_clk`` from 168.2 to 183.3 ps, in the flow's final report of run 009. The bank SRAMs are clocked
+up to 406.4 ps. The Liberty models time every port against the clock pin, so a top that reads them already
 sees these delays.
 
 Port budgets

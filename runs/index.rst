@@ -124,6 +124,17 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 65,533
      - 9,572
 
+   * - 009
+     - 37fe27a, RTL c57636c
+     - ECO on run 008's routed block, GDS and sign-off
+     - +0.1
+     - 0
+     - +10.8 (SS), -0.6 (FF)
+     - 0
+     - 0 (router)
+     - 65,533
+     - 9,572
+
 Records
 -------
 
@@ -139,3 +150,4 @@ Records
    007_clock_routing_and_names
    007_scan_by_leaf
    008_closure
+   009_eco_trials

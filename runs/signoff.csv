@@ -6,10 +6,10 @@ pce,core_area_um2,46012.4
 pce,die_area_um2,47631.4
 pce,excepted_endpoints,8896
 pce,exceptions,20
-pce,hold_slack_ns,0.001227
+pce,hold_slack_ns,0.00098
 pce,max_delays_ns,16.909
 pce,period_ns,0.909
-pce,power_mw,109.711
+pce,power_mw,109.712
 pce,setup_slack_ns,8.3e-05
 pce,synth_cells,53887
 pce,timed_endpoints,50179
