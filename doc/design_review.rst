@@ -299,7 +299,7 @@ gate enables), and their records give cause and fix.
        registers one flavor faster in place (flow commit 37fe27a): bank 1's read gate to SLVT, bank 2's
        to LVT.
      - open: 46.7 ps at SS, within the limit at TT and FF (run 009 sign-off); moving the register a
-       buffer level up took it to 38.1 ps in a trial but needs a reroute, which the ECO stage cannot do
+       buffer level up took the worst clk port register to 38.1 ps in a trial but needs a reroute, which the ECO stage cannot do
        (C14)
    * - C14
      - The ECO stage cannot add cells to the routed block. A rerouting round stopped on scan enable pins
@@ -309,7 +309,7 @@ gate enables), and their records give cause and fix.
      - The stage swaps cells in place between RVT, LVT and SLVT (flow commit 083634d), so slew misses that
        routing leaves stay (62 pins at SS in run 008). Run 009 tried twice more: a detailed route of every
        net from its guides ended clean but lost setup (-295.6 ps) to a drive-repair buffer timed without
-       parasitics and hold at FF (-8.4 ps) to the new wires; an incremental route of five clock nets
+       parasitics and left hold at FF at -8.4 ps; an incremental route of five clock nets
        stopped again on the same two scan enable pins and ended with 248 markers.
      - open (run 009)
    * - C15

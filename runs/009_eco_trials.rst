@@ -40,13 +40,13 @@ Commit e44640a: the swaps of run 008, the clock gates behind late port registers
 place, port registers over 80 % of their limit moved one buffer level up, clock pins over 50 ps of slew
 moved to the nearest buffer of their level, ``repair_drive`` and ``repair_timing -hold`` with new cells
 placed a site apart, then every signal wire destroyed after the incremental global route and the whole
-block routed again from its guides (the recipe of the closing notes for DRT-1231). Detailed routing took
+block routed again from its guides (the DRT-1231 remedy in ``signoff help closing``). Detailed routing took
 52 minutes on 14 threads and ended with no violation (wire 800,298 um against 789,645). The timing read in
 a fresh session on the new extraction:
 
 .. code-block:: text
 
-                              routed   swapped, edited   rerouted, swapped
+                              routed   swapped           rerouted, swapped
    setup wns SS ps            -111.0       0.1              -295.6
    hold wns FF ps               -4.0      -0.0                -8.4
    slew pins (test_mode free)     67        62                 218
@@ -56,12 +56,12 @@ a fresh session on the new extraction:
 
 The drive repair had put a long-wire buffer (``wire19987``, BUFx2) beside the driver of a 95 um net, timed
 its new net without parasitics (EST-0027), and after routing that buffer drove 95.7 fF with 328 ps of slew:
-the -295.6 ps path runs through it. The detailed route of every net moved hold at FF by up to 8 ps on
-paths that the round had not touched, and the swaps left -8.4 ps (an SRAM data input behind an RVT delay
-cell, which has no slower flavor). ``ft_out_data[148]_reg``, moved a level up from 45.3 ps late, came out
+the -295.6 ps path runs through it. Hold at FF went from -0.0 ps before the reroute to -14.6 ps after it,
+and the swaps left -8.4 ps, on a path from ``bank_read_data[879]_reg`` to an SRAM data input behind an RVT
+delay cell, which has no slower flavor. ``ft_out_data[148]_reg``, moved a level up from 45.3 ps late, came out
 95.3 ps early, against the 40.8 ps that the buffer's own arrivals gave. The clock edits on ``clk`` did what
-they aimed at. In the same session the setup figures after the reroute were not the extracted ones,
-because the resizer kept estimating the nets that had changed since the global route.
+they aimed at. The edit session's own setup figure after its last swaps (-878.8 ps) disagreed with a fresh
+session's reading of the same database and extraction (-295.6 ps); the cause was not found.
 
 Trial B: no new cell, only the moved clock pins routed again
 ------------------------------------------------------------
