@@ -9,31 +9,6 @@ proc read_timing {spef} {
     read_parasitics $spef
 }
 
-# registers on port paths, as the port budgets count them
-proc port_registers {} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
-    }
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in $clock_ports || [string match *rst_n $name] || $name in {scan_en test_mode}} {
-            continue
-        }
-        lappend inputs $port
-    }
-    set registers [dict create]
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-        if {![$pin is_top_level_port]} {
-            dict set registers [get_full_name [$pin instance]] 1
-        }
-    }
-    return $registers
-}
-
 # clock pin arrival of each port register against its clock's mean over all sinks, at one corner, in seconds
 proc port_deviations {corner} {
     set deviations [dict create]

@@ -51,11 +51,8 @@ proc timing_summary {stage} {
         -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold_paths.txt
 }
 
-# insertion delay and skew of the registers, the srams against them, and the port registers against the mean
-proc clock_summary {stage} {
-    global report_dir
-    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-
+# registers on port paths, as the port budgets count them
+proc port_registers {} {
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -70,12 +67,21 @@ proc clock_summary {stage} {
         }
         lappend inputs $port
     }
-    set port_registers [dict create]
+    set registers [dict create]
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
         if {![$pin is_top_level_port]} {
-            dict set port_registers [get_full_name [$pin instance]] 1
+            dict set registers [get_full_name [$pin instance]] 1
         }
     }
+    return $registers
+}
+
+# insertion delay and skew of the registers, the srams against them, and the port registers against the mean
+proc clock_summary {stage} {
+    global report_dir
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+
+    set port_registers [port_registers]
 
     set lines [list [format "%-9s %-6s %6s %9s %9s %9s %8s   %6s %12s" \
         clock corner flops "min ps" "max ps" "mean ps" "skew ps" ports "port dev ps"]]
