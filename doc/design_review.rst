@@ -299,8 +299,8 @@ gate enables), and their records give cause and fix.
        registers one flavor faster in place (flow commit 37fe27a): bank 1's read gate to SLVT, bank 2's
        to LVT.
      - open: 46.7 ps at SS, within the limit at TT and FF (run 009 sign-off); moving the register a
-       buffer level up took the worst clk port register to 38.1 ps in a trial but needs a reroute, which the ECO stage cannot do
-       (C14)
+       buffer level up took the worst clk port register to 38.1 ps in a trial, but needs a reroute,
+       which the ECO stage cannot do (C14)
    * - C14
      - The ECO stage cannot add cells to the routed block. A rerouting round stopped on scan enable pins
        without access (DRT-1231), and with the scan enable net torn up the router stalled at 7,842
