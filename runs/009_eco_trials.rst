@@ -89,9 +89,9 @@ rerouting round. Two probes on run 008's routed database, outside the flow, with
 the wires of ``clknet_leaf_10_g_bank[1].u_bank.read_clk`` destroyed before an incremental global route,
 stopped in the first iteration of the detailed route on ``u_directory.abort_fetch_entry[2]_reg/SE`` in the
 same way, the second after a ``pin_access`` run of its own (452 instance patterns, 5,801 pins), so the stop
-does not come from the round's edits. Most of the markers put clock root nets (``clknet_0_u_ingress.line_clk`` and others,
-routed under the double-spacing rule) against the supply rails on M1 and M2. The stage stopped itself on
-the violations, as it is written to.
+does not come from the round's edits. Of the 248 markers, 174 name a clock net, 165 a supply net and 107
+both, such as ``clknet_0_u_ingress.line_clk`` against VDD on M1 and M2. The stage stopped itself on the
+violations, as it is written to.
 
 ECO stage as landed
 -------------------
