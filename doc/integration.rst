@@ -8,12 +8,13 @@ edge to its south edge through one register stage. The ports and their behaviour
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
 Every figure below names the run in ``runs/`` that made it. Release 1.0's hand-off views are built from
-run 008 (flow commit 083634d, RTL commit c57636c). The latest run is 013 (flow commit b5ad9f1), the same
-RTL rebuilt after an ECO stage that resizes drivers, splits long nets with buffers, moves clock pins, adds hold
-delay cells and routes every signal net again, and a hold round that swaps cell flavors in place; ``make views``
-builds its views. Its block is 252.018 x 189.000 um, and its views carry the pin geometry to the nanometre.
-Neither run is signed off, and their misses are listed in ``signoff/pending``. Figures of earlier runs are
-named as such.
+run 008 (flow commit 083634d, RTL commit c57636c), which is not signed off. The latest run is 014, one
+``make signoff`` from an empty build folder at commit 42a4d43 (flow as at b5ad9f1): the same RTL built after an
+ECO stage that resizes drivers, splits long nets with buffers, moves clock pins, adds hold delay cells and routes
+every signal net again, and a hold round that swaps cell flavors in place; ``make views`` builds its views. Its
+block is 252.018 x 189.000 um, and its views carry the pin geometry to the nanometre. Run 014 passes sign-off at
+``pce``; the plan's own clock insertion and skew targets are missed and listed in ``signoff/pending``, and no
+release has been made from it. Figures of earlier runs are named as such.
 
 Pins
 ----

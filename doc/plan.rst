@@ -826,6 +826,12 @@ the table of runs in ``runs/`` gives them.
      - as 011
      - as 011
      - 65,772 (swaps only)
+   * - 014
+     - c57636c
+     - 53,898
+     - 55,449
+     - 64,109
+     - 65,789
 
 Run 004 reused the synthesis inputs of run 003, and run 006 the placement of run 005. The hold selects
 that came with the registered clock gate enables of run 003 added about 3,600 cells. From placement to the
@@ -836,8 +842,8 @@ repaired tree from 66,903 to 64,109 cells, and its routed block has 65,533 cells
 recovered area (9,572 um2 of cells routed against 9,838) is counted as such and is not a change of the
 planned size. Run 009 reused run 008's routed block and changed only cell flavors in place. Run 010 reused
 it too, and its ECO stage added 223 hold delay cells and resized 25 drivers before routing every net again.
-Run 011 rebuilt every stage from an empty build folder and came to run 008's counts up to the global route;
-the last column of runs 010 to 013 is the count after the ECO stage.
+Runs 011 and 014 rebuilt every stage from an empty build folder and came to run 008's counts up to the global
+route; the last column of runs 010 to 014 is the count after the ECO stage.
 
 ``NUM_BANKS`` stays at 4, with its 11 macros. Nothing was padded or cut to approach the estimate, and
 the outline, frozen from the synthesized area at 47 % utilization, is unchanged by the correction.

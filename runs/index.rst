@@ -175,6 +175,16 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 65,772
      - 9,602
+   * - 014
+     - 42a4d43 (flow b5ad9f1), RTL c57636c
+     - one ``make signoff`` from an empty build folder: GDS, ECO stage, hold round and sign-off (PASS)
+     - +8.7
+     - 0
+     - +19.3 (SS), +1.3 (FF)
+     - 0
+     - 0 (router)
+     - 65,789
+     - 9,604
 
 Records
 -------
@@ -196,3 +206,4 @@ Records
    011_long_net_split
    012_near_limit_sizing
    013_hold_round
+   014_clean_signoff
