@@ -288,12 +288,12 @@ follow it. Clock nets are routed on M5 to M7 only. Those layers pass over the ma
 detours round a bank pair below M5, which in run 005 had tripled the ``ft_clk`` skew between the tree and
 global routing.
 
-The trees as built in run 007, routed and extracted at SS, are given below. The insertion delay and skew
-of the targets check run over every clock sink, the SRAMs and both clock edges included. The port registers
-stay within the sign-off limit of their mean (40.5 ps for ``clk`` against 45.5 ps), but the ``clk`` tree
-misses both of its own targets and the ``ft_clk`` tree its skew target, as ``signoff/pending`` records.
-With a ``clk`` register skew of 76.6 ps and the OCV derate on up to 380 ps of unshared tree, skew and
-derate take up to 12.6 % of the period instead of the 8 % planned.
+The trees as built in run 014, routed and extracted at SS, are given below (the finish stage's summary over
+registers, and the targets check over every clock sink, the SRAMs and both clock edges included). The port
+registers stay within the sign-off limit of their mean (38.9 ps for ``clk`` against 45.5 ps), but the ``clk``
+tree misses both of its own targets and the ``ft_clk`` tree its skew target, as ``signoff/pending`` records.
+With a ``clk`` register skew of 92.0 ps and the OCV derate on up to 365 ps of unshared tree, skew and derate
+take up to 14 % of the period instead of the 8 % planned.
 
 .. list-table::
    :header-rows: 1
@@ -305,23 +305,88 @@ derate take up to 12.6 % of the period instead of the 8 % planned.
      - insertion, all sinks (ps)
      - skew, all sinks (ps)
    * - ``clk``
-     - 332.6 to 409.2
-     - 380.5
-     - 475.3 (target 273)
-     - 148.7 (target 45)
+     - 273.6 to 365.6
+     - 315.4
+     - 456.7 (target 273)
+     - 176.9 (target 45)
    * - ``ft_clk``
-     - 157.1 to 203.4
-     - 180.1
-     - 215.8 (target 300)
-     - 63.4 (target 50)
+     - 169.9 to 238.3
+     - 195.5
+     - 269.2 (target 300)
+     - 92.0 (target 50)
    * - ``ring_clk``
-     - 169.9 to 180.9
-     - 175.6
-     - 194.5 (target 1500)
-     - 29.3 (target 250)
+     - 168.5 to 183.5
+     - 175.5
+     - 191.9 (target 1500)
+     - 28.4 (target 250)
 
-The bank SRAMs are clocked 55 to 64 ps after the mean register, and the directory and staging SRAMs 4 to
-14 ps after it.
+The bank SRAMs are clocked 36 to 93 ps after the mean register, and the directory and staging SRAMs within
+6 ps of it (run 014).
+
+The targets check's figures over the routed runs, with the change that each run made to the trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 16 16
+
+   * - run
+     - change to the trees
+     - ``clk`` insertion (ps)
+     - ``clk`` skew (ps)
+     - ``ft_clk`` skew (ps)
+   * - 005
+     - the stock tree, clock nets on any layer
+     - 481.9
+     - 136.5
+     - 269.2
+   * - 007
+     - clock nets on M5 to M7 only in global routing, the wire that the tree is built for; SRAM clock pins
+       kept above their nearest leaf buffer, after a variant that hung them one or two levels up was taken
+       through global routing and lost more setup than it saved hold
+     - 475.3
+     - 148.7
+     - 63.4
+   * - 008
+     - a root buffer beside each clock pin, the two ``ft_clk`` branches balanced before global routing, scan
+       chains stitched again by leaf clock
+     - 454.4
+     - 173.8
+     - 96.5
+   * - 010
+     - the ECO stage moves late port registers one tree level up and far clock sinks to a nearer buffer
+     - 446
+     - 166
+     - 95
+   * - 013
+     - as 010, with the untouched clock wires kept through the ECO stage's reroute (from run 012)
+     - 451.1
+     - 171.5
+     - 70.5
+   * - 014
+     - as 013, from an empty build folder
+     - 456.7
+     - 176.9
+     - 92.0
+
+Tree-only trials outside these runs: SLVT clock buffers on run 003's placement took the ``clk`` register tree
+from 460 to 398 ps of mean insertion and from 79 to 69 ps of skew (run 004), and SRAM clock pins hung 25 ps
+ahead of the mean register cut the hold buffers from 8,633 to 5,401 but lost setup at global routing (run
+006); neither is in the flow. The best figures are therefore ``clk`` insertion 446 ps (run 010), ``clk``
+skew 136.5 ps (run 005) and ``ft_clk`` skew 63.4 ps (run 007), none within its target.
+
+The causes, as far as the runs traced them. The ``clk`` insertion is the depth of one tree from one pin on
+the north edge to 10,740 flops and 11 SRAM clock pins over a 248 x 186 um core, with a clock gate level on
+every gated branch: the mean register arrival alone is 316.1 ps at SS in run 008 and 315.4 ps in run 014,
+above the 273 ps target before the late sinks are counted. The ``clk`` skew over every sink is set by the bank
+SRAMs, whose clock pins come 36 to 93 ps after the mean register (run 014), and by the registers' own spread,
+which grows between the tree and the routed block (77.1 to 127.5 ps in run 008) below the first tree levels,
+whose arrivals hold within 8 ps of the tree stage's estimate; why it grows there was not found. The ``ft_clk``
+skew is the spread between its branch to the ``ft_in`` registers on the south edge and its branch to the
+``ft_out`` registers in the bank row: the balance before global routing took it to 41.6 ps at the tree stage
+in run 008, and the routed blocks of runs 007 to 014 read 63.4 to 96.5 ps over every sink. A different clock
+structure (a mesh or a tree fed from several points of the core, or the SRAM clock pins on a tree of their
+own balanced against the registers) might meet the targets; the flow does not build one, and none was tried.
+The targets stay open in ``signoff/pending``.
 
 Test
 ~~~~
