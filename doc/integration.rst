@@ -119,10 +119,11 @@ the other ring nodes with ``ring_clk``. Each clock has its own tree inside the b
 
 Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
 must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
-registers. The figures are from the run 010 sign-off on the routed and extracted block. The spread is the
-largest distance of a port register from the mean, which sign-off holds within 5 % of the period at every
-corner. Run 010 meets that limit on every clock at every corner (``clk`` 38.9 ps at SS against 45.5);
-run 009 missed it on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by up to 21.4 ps.
+registers. The figures are from the run 014 sign-off on the routed and extracted block (its clocks check). The
+spread is the largest distance of a port register from the mean, which sign-off holds within 5 % of the period
+at every corner. Run 014 meets that limit on every clock at every corner (``clk`` 38.9 ps at SS against 45.5,
+``ft_clk`` 42.8 ps against 50); run 009 missed it on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by
+up to 21.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -135,27 +136,27 @@ run 009 missed it on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by up
      - port registers
      - spread at SS (ps)
    * - ``clk``
-     - 315.1
-     - 251.5
-     - 218.7
+     - 315.4
+     - 251.8
+     - 219.0
      - 1,786
      - 38.9
    * - ``ft_clk``
-     - 212.2
-     - 179.9
-     - 164.0
+     - 195.5
+     - 163.1
+     - 146.7
      - 273
-     - 40.6
+     - 42.8
    * - ``ring_clk``
-     - 175.0
-     - 131.0
-     - 108.4
+     - 175.5
+     - 131.5
+     - 109.0
      - 124
-     - 7.9
+     - 8.0
 
-Over all registers at SS the ``clk`` tree arrives from 273.4 to 364.1 ps, ``ft_clk`` from 185.2 to 252.8 ps
-and ``ring_clk`` from 168.0 to 182.9 ps, in the flow's final report of run 010. The bank SRAMs are clocked
-up to 398.9 ps. The Liberty models time every port against the clock pin, so a top that reads them already
+Over all registers at SS the ``clk`` tree arrives from 273.6 to 365.6 ps, ``ft_clk`` from 169.9 to 238.3 ps
+and ``ring_clk`` from 168.5 to 183.5 ps, in the flow's final report of run 014. The bank SRAMs are clocked
+up to 408.2 ps. The Liberty models time every port against the clock pin, so a top that reads them already
 sees these delays.
 
 Port budgets
@@ -426,14 +427,15 @@ own drop to about 4 % on the run 005 layout.
 
 The limit of 3 % static drop per rail holds from the chip's supply down to the cells, and the drops of
 the two levels add. The block's own share, measured from its feed points with ideal supplies there, was
-1.868 % on VDD (13.07 mV) and 1.875 % on VSS (13.12 mV) in the run 008 sign-off at TT
-(``runs/008_ir_report.txt``). That leaves the chip 1.1 % (7.9 mV) per rail from its supply to the feed
-points. The same analysis gave 1.90 % and 1.95 % in run 007 and 1.98 % and 2.01 % on the run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
+1.852 % on VDD (12.97 mV) and 1.865 % on VSS (13.06 mV) in the run 014 sign-off at TT
+(``runs/014_ir_report.txt``). That leaves the chip 1.1 % (7.9 mV) per rail from its supply to the feed
+points. The same analysis gave 1.868 % and 1.875 % in run 008, 1.90 % and 1.95 % in run 007 and 1.98 % and
+2.01 % on the run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
 built uses, not a reserved budget, and a later layout must be checked against the chip's share again.
 
-The total power of the workload run at TT was 109.7 mW in the run 008 sign-off, with 72.7 mW in the macros,
-11.1 mW in the clock network, 12.6 mW in registers and 13.4 mW in combinational cells (1.6 mW of leakage
-included). Sign-off takes the macros' power from their Liberty views and from the figures for full access
+The total power of the workload run at TT was 109.6 mW in the run 014 sign-off, with 72.7 mW in the macros,
+11.0 mW in the clock network, 12.6 mW in registers and 13.3 mW in combinational cells (1.6 mW of leakage
+included); run 008 gave 109.7 mW. Sign-off takes the macros' power from their Liberty views and from the figures for full access
 rate, which are 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and 0.5 mW for the
 ``fakeram_32x46``.
 
