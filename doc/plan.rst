@@ -371,7 +371,10 @@ The targets check's figures over the routed runs, with the change that each run 
 Tree-only trials outside these runs: SLVT clock buffers on run 003's placement took the ``clk`` register tree
 from 460 to 398 ps of mean insertion and from 79 to 69 ps of skew (run 004), and SRAM clock pins hung 25 ps
 ahead of the mean register cut the hold buffers from 8,633 to 5,401 but lost setup at global routing (run
-006); neither is in the flow. The best figures are therefore ``clk`` insertion 446 ps (run 010), ``clk``
+006); neither is in the flow. Clusters of 10 sinks within 25 um instead of the tree builder's 20 to 30 within
+50 um took 9.5 ps off the ``clk`` register skew on run 014's placement but made every SRAM later against the
+mean, brought the port registers to the sign-off limits and added 770 hold buffers; ``-balance_levels`` changed
+nothing (run 015). The best figures are therefore ``clk`` insertion 446 ps (run 010), ``clk``
 skew 136.5 ps (run 005) and ``ft_clk`` skew 63.4 ps (run 007), none within its target.
 
 The causes, as far as the runs traced them. The ``clk`` insertion is the depth of one tree from one pin on

@@ -185,6 +185,16 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 65,789
      - 9,604
+   * - 015
+     - 17b3ad6, experiment
+     - clock tree with clusters of 10 sinks within 25 um, on run 014's placement
+     - -3.2
+     - -37
+     - +10.2 (SS), +1.2 (FF)
+     - not routed
+     - not routed
+     - 64,989
+     - 9,614
 
 Records
 -------
@@ -207,3 +217,4 @@ Records
    012_near_limit_sizing
    013_hold_round
    014_clean_signoff
+   015_tree_clustering
