@@ -31,8 +31,11 @@ ECO stage and hold round
 ------------------------
 
 The ECO stage's first reading on the routed block (setup -111.0 ps at SS, hold -4.0 ps at FF, 67 slew pins) is run
-010's on run 008's databases, where run 011's was -115.1 ps: the detailed route is not repeated exactly between
-these runs, and why was not traced. The stage added 231 hold delay cells (run 012: 213) and resized or added 386
+010's on run 008's databases, where run 011's was -115.1 ps (read by the ECO script of commit 452c803). Run 014's
+detailed route and ECO stage were each run a second time on this machine from run 014's own input databases, at
+the same thread counts: ``7_route.odb`` and ``8_eco_routed.odb`` came out byte for byte the same. Runs 011 to 013
+ran on an earlier machine whose databases are gone, so where their routed blocks part from run 014's was not
+traced. The stage added 231 hold delay cells (run 012: 213) and resized or added 386
 cells, and its route of every signal net, with 866 clock nets keeping their wires, ended with 0 violations.
 
 .. code-block:: text
