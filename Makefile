@@ -105,4 +105,5 @@ $(OUT_DIR)/4_place.odb: $(STAMPS)/place
 FORCE:
 
 -include flow/backend.mk
+-include flow/eco1.mk
 -include checks/checks.mk

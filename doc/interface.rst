@@ -536,6 +536,12 @@ leaves them.
      - RO
      - 0
      - [e] directory entry e is in use
+   * - ``0x009``
+     - ``DRAIN_COUNT`` (ECO 1 build only)
+     - RO, a write clears
+     - 0
+     - [15:0] stripes drained, saturating at ``0xFFFF``; [31:16] of those, stripes drained with ``drn_err``
+       high, saturating at ``0xFFFF``. See `Drained-stripe count`_
    * - ``0x020`` + s
      - ``DRAIN_SEQ[s]``
      - RW
@@ -551,6 +557,30 @@ Bits not listed read as zero and ignore writes. A write to a read-only register,
 does nothing and returns status 0 with data 0. Any other address returns status 2. ``DRAM_BASE`` must be
 written only while ``ENTRY_VALID`` is zero, because a slot moved under a spilled stripe loses its parity.
 Clearing ``ingress_enable`` takes effect at the next burst boundary, so the burst in progress completes.
+
+Drained-stripe count
+~~~~~~~~~~~~~~~~~~~~
+
+``DRAIN_COUNT`` exists only in the ECO 1 build (release 1.3), made as a functional change on the routed
+block of release 1.2. In release 1.2 an access to ``0x009`` returns status 2, as any other address outside
+the map does.
+
+- A stripe counts once, when the last beat of its drain chunk is taken: ``drn_valid``, ``drn_ready`` and
+  ``drn_last`` high at a rising edge of ``clk``. Bits [15:0] count every such stripe; bits [31:16] count
+  those taken with ``drn_err`` high, that is stripes poisoned by burst length, by an AXI error response or
+  by an abort. Each half stops at ``0xFFFF`` on its own.
+- A write of any data clears both halves and returns status 0. A stripe taken in the same cycle as the
+  clearing write counts as the first of the new count: the register then holds 1 in [15:0], and 1 in
+  [31:16] as well if ``drn_err`` was high.
+- A read returns the value held at the clock edge on which the access is served. A stripe taken at that
+  same edge is not in the value read; it shows in the next read.
+- The register is in the core domain: a core reset clears it, and a ring reset leaves it. A request sent
+  in the first ``ring_clk`` cycle after a core reset ends is answered as any request then is (status 3 while
+  the core is not ready, as Resets says), and the first read that is served returns the stripes taken since
+  that reset. A read sent in the first cycle after a ring reset ends returns the count that the ring reset
+  left, with the stripes taken since.
+- The register takes ``clk`` without a clock gate, its enable being data, so that the change adds no cell to
+  the clock distribution.
 
 Operation
 ---------
