@@ -20,9 +20,9 @@ CHECKS_FINAL_GDS ?= $(CHECKS_DB_DIR)/6_final.gds
 # a check that dies or times out prints no row of its own, so one is written for it here
 check_run = mkdir -p $(CHECK_WORK) && { timeout $(CHECK_TIMEOUT) $(2) $(PENDING) 2>&1 | tee $(CHECK_WORK)/$(1).log; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status != 0 ] && ! grep -q "^pce-own-$(1) " $(CHECK_WORK)/$(1).log; then \
+	if [ $$status != 0 ] && ! grep -q "^$(CHECK_NAME)-own-$(1) " $(CHECK_WORK)/$(1).log; then \
 	  echo "$(1): FAIL, stopped without a verdict (exit $$status)"; \
-	  if [ -n "$(PENDING)" ]; then . checks/common.sh; pending_row pce-own-$(1) "stopped without a verdict (exit $$status)"; fi; \
+	  if [ -n "$(PENDING)" ]; then . checks/common.sh; pending_row $(CHECK_NAME)-own-$(1) "stopped without a verdict (exit $$status)"; fi; \
 	fi; \
 	[ $$status = 0 ]; }
 

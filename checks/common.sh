@@ -1,4 +1,6 @@
 work_root=${CHECK_WORK:-build/checks}
+# an ECO's patched copy has a design.json of its own
+design_json=${CHECK_DESIGN:-design.json}
 
 # replace, add or drop one row of signoff/pending, keyed by its first word
 pending_row() {
@@ -37,9 +39,9 @@ need_tools() {
 # rtl in design.json order, or the files given, then the sram models and any kit cell they lack
 design_sources() {
   if [ ${#files[@]} = 0 ]; then
-    mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-      || miss "cannot run, design.json unreadable"
-    [ ${#files[@]} -gt 0 ] || miss "cannot run, design.json lists no files"
+    mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+      || miss "cannot run, $design_json unreadable"
+    [ ${#files[@]} -gt 0 ] || miss "cannot run, $design_json lists no files"
   fi
   for file in "${files[@]}"; do
     [ -f "$file" ] || miss "cannot run, $file missing"

@@ -7,7 +7,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
 source checks/common.tcl
 set check_name floorplan
-set check_key pce-own-floorplan
+set check_key [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "pce"}]-own-floorplan
 
 set placed_path [expr {[info exists ::env(CHECK_DB)] ? [repo_path $::env(CHECK_DB)] : "build/pce/4_place.odb"}]
 set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? [repo_path $::env(CHECK_FLOORPLAN_DB)] : \

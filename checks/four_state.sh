@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 name=four_state
-key=pce-own-four-state
+key=${CHECK_NAME:-pce}-own-four-state
 
 pending=0
 files=()

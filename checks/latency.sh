@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 name=latency
-key=pce-own-latency
+key=${CHECK_NAME:-pce}-own-latency
 
 pending=0
 files=()

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 name=scan_shift
-key=pce-own-scan-shift
+key=${CHECK_NAME:-pce}-own-scan-shift
 
 pending=0
 input=""

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 name=spill_rate
-key=pce-own-spill-rate
+key=${CHECK_NAME:-pce}-own-spill-rate
 
 pending=0
 files=()
@@ -21,10 +21,10 @@ work=$work_root/spill_rate
 mkdir -p $work
 
 # the bench's models and drivers, without its top
-mapfile -t bench < <(python3 -c 'import json
-bench = json.load(open("design.json"))["bench"]
-print("\n".join(f for f in bench["files"] if f != "tb/%s.sv" % bench["top"]))') \
-  || miss "cannot run, design.json holds no bench"
+mapfile -t bench < <(python3 -c 'import json, os, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+print("\n".join(f for f in bench["files"] if os.path.basename(f) != "%s.sv" % bench["top"]))' "$design_json") \
+  || miss "cannot run, $design_json holds no bench"
 for file in "${bench[@]}"; do
   [ -f "$file" ] || miss "cannot run, $file missing"
 done

@@ -7,7 +7,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
 source checks/common.tcl
 set check_name targets
-set check_key pce-own-targets
+set check_key [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "pce"}]-own-targets
 
 set db_path [expr {[info exists ::env(CHECK_DB)] ? [repo_path $::env(CHECK_DB)] : "build/pce/6_final.odb"}]
 set gds_path [expr {[info exists ::env(CHECK_GDS)] ? [repo_path $::env(CHECK_GDS)] : "build/pce/6_final.gds"}]

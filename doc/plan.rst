@@ -1176,6 +1176,44 @@ and stitching, clock tree, global route, detailed route, ECO, a hold round of fl
 hand-off views (LEF abstract, Liberty, netlist, SPEF and SDC). Synthesis maps for delay with LVT cells and uses SLVT only where needed. The
 floorplan script finds macros by master name and places them from the rules above.
 
+ECO 1
+~~~~~
+
+``DRAIN_COUNT`` (see the interface specification, Registers) is added after release 1.2 as a functional
+ECO on its routed block, without a new floorplan, placement or tree. ``rtl/`` and ``tb/`` keep the frozen
+design. The RTL, testbench and reference model changes are patches in ``eco/``, which make applies to a
+copy under ``build/pce_eco1/src``, and ``make signoff`` still builds release 1.2 first.
+
+The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
+
+#. The patched RTL is synthesized by the release's own script. Synthesis maps the whole netlist anew, so
+   gate and net names, and the structure far from the change, differ from the frozen netlist.
+#. The changed registers are found on generic netlists of both RTLs, taken before technology mapping,
+   where structure moves only where the RTL changes. Each register input is hashed by structure down to
+   registers, ports and macro pins, which keep their names, with like pins of a gate taken in sorted order.
+   A register counts as changed where its generic hash differs, and its mapped cone is taken only where
+   the mapped hash differs as well.
+#. The cones of the changed and added registers are copied from the patched netlist into the database,
+   down to the nets whose structure the frozen netlist has and whose driver the database still holds.
+   Synthesis buffers are left out. An input port is read after its own buffer.
+#. The changed registers are moved to their new cones, and the gates left without a load are removed, back
+   from the old cones.
+#. New cells are placed at the mean of the cells they read and drive, and legalized with every start cell
+   locked.
+#. Each added register becomes a scan flop on the nearest leaf net of its own clock and gate, which is the
+   only clock change, and goes into its chain just ahead of the nearest flop of the same clock, so that
+   chain count and scan ports are kept.
+#. Timing repair (``repair_design``, then setup and hold) runs with every start cell away from the patch
+   held, adds no clock buffer and edits no clock net. A global route of the touched nets is judged for
+   overflow and for the timing of the patch's endpoints before the detailed route, which routes only
+   the nets whose wires were removed.
+#. The release's own closing rounds follow: flavor swaps in place for setup, slew and hold, then fill, GDS
+   and the hand-off views.
+
+The ECO block has its own sign-off configuration, ``signoff/pce_eco1.toml``, with the locked limits, the
+patched RTL and testbench, the patched netlist as ``files.synth``, and a ``[frozen]`` table against
+release 1.2's database.
+
 Verification
 ------------
 

@@ -100,15 +100,31 @@ signoff/pce.sources.toml: $(STAMPS)/feed_points
 	$(OPENROAD) scripts/feed_points.tcl
 
 # sign-off
-# the own checks write their misses into signoff/pending before the command reads it
-signoff: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml
+# release 1.2 and the ECO 1 block are built and judged in one run. The two flows and the two sign-off runs each go
+# side by side; the own checks run one design after the other, since they share signoff/pending
+signoff:
+	$(MAKE) -j2 signoff-inputs
 	-$(MAKE) checks
+	-$(MAKE) checks-eco1
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/pce.toml -j 8 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
-	$(MAKE) ir-report
-	@exit $$(cat $(SIGNOFF_OUT)/full.status)
+	$(MAKE) -j2 signoff-release signoff-eco1
+	$(MAKE) ir-report ir-report-eco1
+	@exit $$(( $$(cat $(SIGNOFF_OUT)/full.status) | $$(cat $(SIGNOFF_OUT)/eco1.status) ))
+
+.PHONY: signoff-inputs signoff-release signoff-eco1 ir-report-eco1
+signoff-inputs: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml eco1-all
+
+signoff-release:
+	signoff run signoff/pce.toml -j 7 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+
+signoff-eco1:
+	signoff run signoff/pce_eco1.toml -j 7 --record --out $(SIGNOFF_OUT)/eco1; echo $$? > $(SIGNOFF_OUT)/eco1.status
 
 # drop per rail and its map, from the sign-off run's drop analysis
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT)/full signoff/pce.sources.toml signoff/pce.limits.toml \
 		$(SIGNOFF_OUT)/full/ir_map.png | tee $(SIGNOFF_OUT)/full/ir_report.txt
+
+ir-report-eco1:
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT)/eco1 signoff/pce.sources.toml signoff/pce.limits.toml \
+		$(SIGNOFF_OUT)/eco1/ir_map.png | tee $(SIGNOFF_OUT)/eco1/ir_report.txt

@@ -1,0 +1,497 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/lib/reports.tcl
+set out_dir $::env(OUT_DIR)
+set start_dir $::env(ECO_START_DIR)
+
+set input_db $start_dir/6_final.odb
+source $flow_dir/lib/corners.tcl
+set ::clock_tree_built 1
+read_constraints
+source $flow_dir/lib/eco.tcl
+set port_registers [port_registers]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# start state
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set cell_list $out_dir/eco1_start_cells.txt
+set stream [open $cell_list w]
+foreach inst [$block getInsts] {
+    puts $stream "[$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
+
+# the patch
+exec $::env(PYTHON) scripts/eco_cones.py $start_dir/1_synth.v $out_dir/1_synth.v $out_dir/eco1_generic_frozen.v \
+    $out_dir/eco1_generic_patched.v $cell_list $out_dir/eco1_patch.tcl --report $report_dir/eco1_patch.txt >@ stdout
+source $out_dir/eco1_patch.tcl
+
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        incr fillers
+    }
+}
+if {$fillers > 0} {
+    remove_fillers
+}
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -start_incremental
+
+# names without escapes
+set instances [dict create]
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ ""} [$inst getName]] $inst
+}
+set touched_nets [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched_nets [$net getName] 1
+    }
+}
+proc find_instance {name} {
+    if {![dict exists $::instances $name]} {
+        error "eco1: $name is not in the database"
+    }
+    return [dict get $::instances $name]
+}
+proc new_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+}
+
+# an input port is read after its own buffer, so that the buffer stays the port's only load
+proc resolve {ref} {
+    lassign $ref kind name pin
+    switch $kind {
+        new {
+            return [new_net $name]
+        }
+        port {
+            set net [[$::block findBTerm $name] getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+                return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+            }
+            return $net
+        }
+        pin {
+            set iterm [[find_instance $name] findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
+                $iterm connect $net
+            }
+            return $net
+        }
+    }
+    error "eco1: unknown reference $ref"
+}
+
+# cells of the patch
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master_name pins source
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    foreach connection $pins {
+        lassign $connection pin ref
+        set net [resolve $ref]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend added $inst
+}
+
+# added registers, as scan flops
+set added_registers {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach register $eco_registers {
+    lassign $register name master_name clock_ref data_ref output_ref
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive flavor]} {
+        error "eco1: no scan twin for $master_name"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] [string map {[ \\[ ] \\]} $name]]
+    [$inst findITerm D] connect [resolve $data_ref]
+    [$inst findITerm QN] connect [resolve $output_ref]
+    [$inst findITerm SE] connect $scan_enable
+    touch [resolve $data_ref]
+    touch [resolve $output_ref]
+    lappend added_registers [list $inst $clock_ref]
+    lappend added $inst
+}
+
+# changed registers take their new cones
+set old_drivers {}
+foreach endpoint $eco_endpoints {
+    lassign $endpoint name pin ref
+    set iterm [[find_instance $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+        set driver [$old getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend old_drivers [$driver getInst]
+        }
+    }
+    set net [resolve $ref]
+    $iterm connect $net
+    touch $net
+}
+
+# gates left without loads
+proc is_dead {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE" || [$master isSequential]} {
+        return 0
+    }
+    if {[regexp {^(ICG|DFF|SDF|TAP|DECAP)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            if {[$net getBTermCount] > 0} {
+                return 0
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+set removed {}
+set queue $old_drivers
+while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $removed [$inst getName]] >= 0 || ![is_dead $inst]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs $net
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            touch $net
+        }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend queue [$driver getInst]
+        }
+    }
+}
+set nets_removed 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+        dict unset touched_nets $name
+        odb::dbNet_destroy $net
+        incr nets_removed
+    }
+}
+puts "eco1: [llength $added] cells added, [llength $removed] gates removed, $nets_removed nets removed"
+
+# first places beside the logic that each new cell reads and drives
+proc pin_point {iterm} {
+    set inst [$iterm getInst]
+    if {[dict exists $::estimate $inst]} {
+        return [dict get $::estimate $inst]
+    }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set estimate [dict create]
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || $net eq $scan_enable} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst || (![dict exists $estimate [$other getInst]] && $round > 0
+                                                   && [lsearch -exact $added [$other getInst]] >= 0)} {
+                    continue
+                }
+                if {[lsearch -exact $added [$other getInst]] >= 0 && ![dict exists $estimate [$other getInst]]} {
+                    continue
+                }
+                lassign [pin_point $other] x y
+                incr xs $x
+                incr ys $y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set estimate $inst [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        }
+    }
+}
+foreach inst $added {
+    if {![dict exists $estimate $inst]} {
+        error "eco1: [$inst getName] has no placed neighbour"
+    }
+    lassign [dict get $estimate $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# legalization moves new cells only
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [lsearch -exact $::resized [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set resized {}
+legalize
+
+# clock: each added register on the nearest leaf of its own clock and gate
+# a leaf's root is the clock port or the clock gate found by walking up through the tree's buffers and inverters
+proc clock_root {net} {
+    if {[dict exists $::roots $net]} {
+        return [dict get $::roots $net]
+    }
+    set root unknown
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        if {[$net getBTermCount] > 0} {
+            set root [list port [[lindex [$net getBTerms] 0] getName]]
+        }
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set root [list pin [string map {\\ ""} [$inst getName]] GCLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL"} {
+                set root [clock_root $input]
+            }
+        }
+    }
+    dict set ::roots $net $root
+    return $root
+}
+set roots [dict create]
+set clock_hookups {}
+foreach entry $added_registers {
+    lassign $entry inst clock_ref
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach other [$block getInsts] {
+        if {[lsearch -exact $added $other] >= 0 || ![string match SDFH* [[$other getMaster] getName]]} {
+            continue
+        }
+        set clock_net [[$other findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || [clock_root $clock_net] ne $clock_ref} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $clock_net
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no leaf of $clock_ref for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    touch $best
+    lappend clock_hookups "[$inst getName] on [$best getName] ([expr {$best_distance / 1000.0}] um to its nearest sink)"
+}
+
+# scan: each added register goes into its chain ahead of the nearest flop of the same clock
+set chain_inserts {}
+foreach entry $added_registers {
+    lassign $entry inst clock_ref
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
+            continue
+        }
+        set clock_net [[$other findITerm CLK] getNet]
+        set scan_in [[$other findITerm SI] getNet]
+        if {$clock_net eq "NULL" || $scan_in eq "NULL" || [lindex [clock_root $clock_net] 1] ne [lindex $clock_ref 1]} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $other
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no chain for [$inst getName]"
+    }
+    set scan_in [[$best findITerm SI] getNet]
+    [$best findITerm SI] disconnect
+    [$inst findITerm SI] connect $scan_in
+    [$best findITerm SI] connect [[$inst findITerm QN] getNet]
+    touch $scan_in
+    lappend chain_inserts "[$inst getName] ahead of [$best getName]"
+}
+
+# timing repair on the new logic
+# every start cell and net away from the patch is held, so that the repair sees no more than the change
+estimate_parasitics -placement
+set held_cells 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        set patch_neighbour 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $touched_nets [$net getName]]} {
+                set patch_neighbour 1
+                break
+            }
+        }
+        if {!$patch_neighbour} {
+            $inst setDoNotTouch 1
+            incr held_cells
+        }
+    }
+}
+set figures_placed [eco_figures]
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer" -skip_last_gasp
+repair_timing -hold -hold_margin 10
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        if {[lindex [dict get $start_cells $name] 0] ne [$inst getMaster]} {
+            lappend resized $name
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    } elseif {[lsearch -exact $added $inst] < 0} {
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+legalize
+check_placement -verbose
+
+# global route of the touched nets
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set overflow [route_overflow [list -end_incremental -verbose -congestion_report_file $report_dir/eco1_congestion.rpt]]
+estimate_parasitics -global_routing
+set figures_grt [eco_figures]
+set patch_pins {}
+foreach endpoint $eco_endpoints {
+    lappend patch_pins [get_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"]
+}
+foreach entry $added_registers {
+    lappend patch_pins [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "direction == input"]
+}
+utl::teeStringBegin
+report_checks -path_delay max -to $patch_pins -group_path_count 5 -scene SS
+report_checks -path_delay min -to $patch_pins -group_path_count 5 -scene FF
+set paths [utl::teeStringEnd]
+write_report $report_dir/eco1_grt_paths.txt [split $paths \n]
+write_db $out_dir/eco1_grt.odb
+
+# detailed route of the touched nets
+# should the router stop on a pin without access (DRT-1231), the nets around the patch are routed again with it
+set_thread_count 14
+set failed [catch {detailed_route -output_drc $report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+set_thread_count 8
+if {$failed} {
+    error "eco1: detailed route stopped: $message"
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    error "eco1: detailed route left $violations violations"
+}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# frozen figures as the flow sees them
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![[$inst getMaster] isFiller]
+        && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set lines [list \
+    "patch cells [llength $eco_cells], added registers [llength $eco_registers]" \
+    "cells added [llength $added] (patch, registers and repair)" \
+    "gates removed [llength $removed]" \
+    {*}[lmap name $removed {string cat "  removed " $name}] \
+    "start cells resized [llength $resized]" \
+    {*}[lmap name $resized {string cat "  resized " $name}] \
+    "start cells moved [llength $moved]" \
+    {*}[lmap name $moved {string cat "  moved " $name}] \
+    "clock hook-up" \
+    {*}[lmap line $clock_hookups {string cat "  " $line}] \
+    "scan" \
+    {*}[lmap line $chain_inserts {string cat "  " $line}] \
+    "nets touched [dict size $touched_nets]" \
+    "global route overflow $overflow" \
+    "router violations $violations" \
+    "" \
+    [format "%-30s %10s %10s" "" placed grt]]
+foreach label {"setup wns SS ps" "setup tns SS ps" "hold wns FF ps" "hold wns SS ps" "slew violations" \
+                   "capacitance violations" "port register dev SS ps" "port register dev FF ps" \
+                   "clock pin slew SS ps"} placed $figures_placed grt $figures_grt {
+    lappend lines [format "%-30s %10s %10s" $label $placed $grt]
+}
+write_report $report_dir/eco1_edits.txt $lines
+write_db $out_dir/8_eco_routed.odb
