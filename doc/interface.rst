@@ -540,8 +540,8 @@ leaves them.
      - ``DRAIN_COUNT`` (ECO 1 build only)
      - RO, a write clears
      - 0
-     - [15:0] stripes drained, saturating at ``0xFFFF``; [31:16] of those, stripes drained with ``drn_err``
-       high, saturating at ``0xFFFF``. See `Drained-stripe count`_
+     - [15:0] stripes drained, and [31:16] the stripes among them drained with ``drn_err`` high. Each half
+       saturates at ``0xFFFF``. See `Drained-stripe count`_
    * - ``0x020`` + s
      - ``DRAIN_SEQ[s]``
      - RW
@@ -561,26 +561,27 @@ Clearing ``ingress_enable`` takes effect at the next burst boundary, so the burs
 Drained-stripe count
 ~~~~~~~~~~~~~~~~~~~~
 
-``DRAIN_COUNT`` exists only in the ECO 1 build (release 1.3), made as a functional change on the routed
-block of release 1.2. In release 1.2 an access to ``0x009`` returns status 2, as any other address outside
-the map does.
+``DRAIN_COUNT`` exists only in the ECO 1 build (release 1.3), which adds it to the routed block of release
+1.2. In release 1.2 an access to ``0x009`` returns status 2, as any other address outside the map does.
 
-- A stripe counts once, when the last beat of its drain chunk is taken: ``drn_valid``, ``drn_ready`` and
-  ``drn_last`` high at a rising edge of ``clk``. Bits [15:0] count every such stripe; bits [31:16] count
-  those taken with ``drn_err`` high, that is stripes poisoned by burst length, by an AXI error response or
-  by an abort. Each half stops at ``0xFFFF`` on its own.
-- A write of any data clears both halves and returns status 0. A stripe taken in the same cycle as the
-  clearing write counts as the first of the new count: the register then holds 1 in [15:0], and 1 in
-  [31:16] as well if ``drn_err`` was high.
-- A read returns the value held at the clock edge on which the access is served. A stripe taken at that
-  same edge is not in the value read; it shows in the next read.
-- The register is in the core domain: a core reset clears it, and a ring reset leaves it. A request sent
-  in the first ``ring_clk`` cycle after a core reset ends is answered as any request then is (status 3 while
-  the core is not ready, as Resets says), and the first read that is served returns the stripes taken since
-  that reset. A read sent in the first cycle after a ring reset ends returns the count that the ring reset
-  left, with the stripes taken since.
-- The register takes ``clk`` without a clock gate, its enable being data, so that the change adds no cell to
-  the clock distribution.
+A stripe is drained when the last beat of its chunk is taken, with ``drn_valid``, ``drn_ready`` and
+``drn_last`` high at a rising edge of ``clk``. It is counted in the following ``clk`` cycle. Bits [15:0]
+count every drained stripe, and bits [31:16] count those whose last beat was taken with ``drn_err`` high,
+that is stripes poisoned by burst length, by an AXI error response or by an abort. Each half stops at
+``0xFFFF`` on its own. A write of any data clears both halves and returns status 0.
+
+An access takes effect at one ``clk`` edge of the core side. A stripe
+counted at the edge of a clearing write is the first of the new count, so the register then holds 1 in
+[15:0], and 1 in [31:16] as well if ``drn_err`` was high. A read returns the value held before its edge, so
+a stripe counted at that edge shows only in the next read. Seen from the ports, a stripe whose last beat is
+taken before the request is on ``ring_in`` is in the value read or cleared, one taken after the response
+has left ``ring_out`` is not, and one taken in between can fall either way.
+
+The register is in the core domain. A core reset clears it, and a ring reset leaves it. A chunk that ends
+while the core is held in reset is not counted. A request sent in the first ``ring_clk`` cycle after a core
+reset ends is answered as any request then is (status 3 until the core is ready, see Resets), and the first
+read served returns the stripes drained since that reset. A read sent in the first cycle after a ring reset
+ends returns the count that the ring reset left, together with the stripes drained since.
 
 Operation
 ---------

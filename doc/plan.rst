@@ -1184,6 +1184,11 @@ ECO on its routed block, without a new floorplan, placement or tree. ``rtl/`` an
 design. The RTL, testbench and reference model changes are patches in ``eco/``, which make applies to a
 copy under ``build/pce_eco1/src``, and ``make signoff`` still builds release 1.2 first.
 
+The counter's registers take ``clk`` without a clock gate, their enable being data, so that the ECO adds
+only 32 clock sinks (about 0.3 % of those of ``clk``) and no cell to the distribution. The drained stripe
+is registered beside the drain port and counted one cycle later, because ``drn_ready`` arrives 410 ps into
+the cycle and the ready paths are the block's tightest (see Port budgets).
+
 The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
 
 #. The patched RTL is synthesized by the release's own script. Synthesis maps the whole netlist anew, so

@@ -1,13 +1,42 @@
 --- a/rtl/pce.sv
 +++ b/rtl/pce.sv
-@@ -310,7 +310,9 @@
+@@ -107,6 +107,8 @@
+   logic                    event_poison;
+   logic                    event_axi_error;
+   logic                    event_abort;
++  logic                    drain_taken;
++  logic                    drain_taken_err;
+ 
+   // ingress to directory
+   logic [15:0]             lookup_stripe;
+@@ -282,6 +284,19 @@
+     .ft_out_data (ft_out_data)
+   );
+ 
++  // drained stripes, taken at the drain edge
++  // drn_ready arrives late in the cycle, so the last beat is registered beside the drain port and counted in
++  // the ring node one cycle later
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      drain_taken <= 1'b0;
++      drain_taken_err <= 1'b0;
++    end else begin
++      drain_taken <= drn_valid && drn_ready && drn_last;
++      drain_taken_err <= drn_err;
++    end
++  end
++
+   // register ring
+   pce_ring_node u_ring_node (
+     .ring_clk          (ring_clk),
+@@ -310,7 +325,9 @@
      .event_reject      (event_reject),
      .event_poison      (event_poison),
      .event_axi_error   (event_axi_error),
 -    .event_abort       (event_abort)
 +    .event_abort       (event_abort),
-+    .drain_taken       (drn_valid && drn_ready && drn_last),
-+    .drain_taken_err   (drn_err)
++    .drain_taken       (drain_taken),
++    .drain_taken_err   (drain_taken_err)
    );
  
    // ingress
@@ -60,7 +89,7 @@
  
 +  // drained stripes, and those of them drained with the error flag
 +  // the registers take clk itself with their enable as data, so that the change adds no clock gate. A stripe
-+  // taken in the same cycle as a clear counts as the first of the new count
++  // counted in the same cycle as a clear is the first of the new count
 +  logic [15:0] drain_count;
 +  logic [15:0] drain_err_count;
 +

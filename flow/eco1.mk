@@ -103,4 +103,4 @@ checks-eco1: $(ECO1_DIR)/design.json
 	$(MAKE) -k -f $(CHECKS_MK) OUT_DIR= PENDING=--pending CHECK_NAME=pce_eco1 CHECK_DESIGN=build/pce_eco1/design.json \
 	  CHECK_WORK=build/checks_eco1 CHECKS_FLOORPLAN_ODB=$(OUT_DIR)/2_floorplan.odb CHECKS_PLACE_ODB=$(ECO1_DIR)/6_final.odb \
 	  CHECKS_FINAL_ODB=$(ECO1_DIR)/6_final.odb CHECKS_FINAL_GDS=$(ECO1_DIR)/6_final.gds \
-	  check-four-state check-latency check-spill-rate check-floorplan check-scan-shift check-targets
+	  check-four-state check-latency check-spill-rate check-floorplan check-scan-shift check-targets check-drain-saturation

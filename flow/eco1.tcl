@@ -80,7 +80,7 @@ proc resolve {ref} {
         port {
             set net [[$::block findBTerm $name] getNet]
             set loads [$net getITerms]
-            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
             }
             return $net
@@ -123,7 +123,6 @@ foreach register $eco_registers {
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] [string map {[ \\[ ] \\]} $name]]
     [$inst findITerm D] connect [resolve $data_ref]
     [$inst findITerm QN] connect [resolve $output_ref]
-    [$inst findITerm SE] connect $scan_enable
     touch [resolve $data_ref]
     touch [resolve $output_ref]
     lappend added_registers [list $inst $clock_ref]
@@ -173,12 +172,14 @@ proc is_dead {inst} {
     }
     return 1
 }
+# the queue holds names, since a destroyed instance can be queued again through another of its inputs
 set removed {}
-set queue $old_drivers
+set queue [lmap inst $old_drivers {$inst getName}]
 while {[llength $queue] > 0} {
-    set inst [lindex $queue 0]
+    set name [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    if {[lsearch -exact $removed [$inst getName]] >= 0 || ![is_dead $inst]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_dead $inst]} {
         continue
     }
     set inputs {}
@@ -187,22 +188,17 @@ while {[llength $queue] > 0} {
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
         }
+        touch $net
         if {[$iterm isInputSignal]} {
             lappend inputs $net
         }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            touch $net
-        }
-    }
-    lappend removed [$inst getName]
+    lappend removed $name
     odb::dbInst_destroy $inst
     foreach net $inputs {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
-            lappend queue [$driver getInst]
+            lappend queue [[$driver getInst] getName]
         }
     }
 }
@@ -226,13 +222,19 @@ proc pin_point {iterm} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# an added register sits by the logic that drives it, so that a late input keeps its path short
 set estimate [dict create]
+set register_insts [lmap entry $added_registers {lindex $entry 0}]
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added {
         set xs 0
         set ys 0
         set count 0
-        foreach iterm [$inst getITerms] {
+        set iterms [$inst getITerms]
+        if {[lsearch -exact $register_insts $inst] >= 0} {
+            set iterms [list [$inst findITerm D]]
+        }
+        foreach iterm $iterms {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || $net eq $scan_enable} {
                 continue
@@ -310,8 +312,10 @@ proc clock_root {net} {
     dict set ::roots $net $root
     return $root
 }
+# no leaf takes more than two added sinks, so that its slew and arrival move little
 set roots [dict create]
 set clock_hookups {}
+set leaf_added [dict create]
 foreach entry $added_registers {
     lassign $entry inst clock_ref
     lassign [$inst getLocation] x y
@@ -325,6 +329,9 @@ foreach entry $added_registers {
         if {$clock_net eq "NULL" || [clock_root $clock_net] ne $clock_ref} {
             continue
         }
+        if {[dict exists $leaf_added [$clock_net getName]] && [dict get $leaf_added [$clock_net getName]] >= 2} {
+            continue
+        }
         lassign [$other getLocation] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$distance < $best_distance} {
@@ -335,9 +342,12 @@ foreach entry $added_registers {
     if {$best eq ""} {
         error "eco1: no leaf of $clock_ref for [$inst getName]"
     }
+    set sinks_before [$best getITermCount]
     [$inst findITerm CLK] connect $best
     touch $best
-    lappend clock_hookups "[$inst getName] on [$best getName] ([expr {$best_distance / 1000.0}] um to its nearest sink)"
+    dict incr leaf_added [$best getName]
+    lappend clock_hookups "[$inst getName] on [$best getName], [expr {$sinks_before - 1}] sinks before\
+        ([format %.2f [expr {$best_distance / 1000.0}]] um to its nearest sink)"
 }
 
 # scan: each added register goes into its chain ahead of the nearest flop of the same clock
@@ -371,6 +381,10 @@ foreach entry $added_registers {
     [$inst findITerm SI] connect $scan_in
     [$best findITerm SI] connect [[$inst findITerm QN] getNet]
     touch $scan_in
+    # the scan enable comes from the neighbour's branch of the scan enable tree
+    set enable [[$best findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    touch $enable
     lappend chain_inserts "[$inst getName] ahead of [$best getName]"
 }
 
@@ -394,6 +408,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 set figures_placed [eco_figures]
 set cells_before [llength [$block getInsts]]
 repair_design
@@ -401,6 +422,9 @@ repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer" -skip_last_gasp
 repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -446,12 +470,35 @@ write_report $report_dir/eco1_grt_paths.txt [split $paths \n]
 write_db $out_dir/eco1_grt.odb
 
 # detailed route of the touched nets
-# should the router stop on a pin without access (DRT-1231), the nets around the patch are routed again with it
-set_thread_count 14
-set failed [catch {detailed_route -output_drc $report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
-set_thread_count 8
+# should the router stop on a pin without access (DRT-1231), every signal wire but those of the untouched clock
+# nets is removed and the block is routed again from its guides, as the release's ECO stage does
+proc route_block {} {
+    set_thread_count 14
+    set failed [catch {detailed_route -output_drc $::report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+    set_thread_count 8
+    return [list $failed $message]
+}
+set nets_rerouted [dict size $touched_nets]
+set route_again ""
+lassign [route_block] failed message
 if {$failed} {
-    error "eco1: detailed route stopped: $message"
+    puts "eco1: detailed route of the touched nets stopped: $message"
+    set route_again "the route of the touched nets stopped ([string range $message 0 160]), routed again with every signal net"
+    set nets_rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr nets_rerouted
+    }
+    lassign [route_block] failed message
+    if {$failed} {
+        error "eco1: detailed route stopped: $message"
+    }
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
@@ -484,6 +531,8 @@ set lines [list \
     "scan" \
     {*}[lmap line $chain_inserts {string cat "  " $line}] \
     "nets touched [dict size $touched_nets]" \
+    "nets routed again in detail $nets_rerouted" \
+    {*}[expr {$route_again eq "" ? {} : [list "  $route_again"]}] \
     "global route overflow $overflow" \
     "router violations $violations" \
     "" \

@@ -222,6 +222,9 @@ def main():
     for key, net in sorted(patched_generic.endpoints()):
         cell = key[0]
         if key not in frozen_endpoints:
+            if cell != "port" and cell in frozen_generic.cells and frozen_generic.kind(cell) == "sequential":
+                changed_cells.add(cell)
+                continue
             if cell == "port" or cell in frozen_generic.cells:
                 raise SystemExit(f"eco_cones: endpoint {key} is new on an existing cell or port")
             if patched_generic.kind(cell) != "sequential":
@@ -229,8 +232,11 @@ def main():
             if cell not in added_registers:
                 added_registers.append(cell)
             continue
-        if patched_generic.hash(net) != frozen_generic.hash(frozen_endpoints[key]):
-            if cell == "port" or key[1] in ("C", "CLK"):
+        # a register's generic type holds its reset value and enable polarity
+        if cell != "port" and patched_generic.cells[cell][0] != frozen_generic.cells[cell][0]:
+            changed_cells.add(cell)
+        elif patched_generic.hash(net) != frozen_generic.hash(frozen_endpoints[key]):
+            if cell == "port" or key[1] in ("C", "CLK", "clk"):
                 raise SystemExit(f"eco_cones: changed endpoint {cell}/{key[1]} is an output port or a clock")
             changed_cells.add(cell)
     for key in frozen_endpoints:
