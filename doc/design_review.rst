@@ -432,3 +432,109 @@ and, for the routed block, run 027 (``runs/027_built_tree_signoff.rst``).
        not tried. A rule of 0.16 um width on M6 and M7, the layers' next width, was tried to cut the resistance of the
        top-level wires there, but the global route stopped on it (GRT-0228, an edge used twenty times over). The top-level nets keep double spacing at default width.
      - run 028 (stopped at global route); open
+
+ECO 1 review
+------------
+
+The change that adds ``DRAIN_COUNT`` (the interface specification, Drained-stripe count) and the ECO method
+(the plan, Flow, ECO 1) were read against the requirements by an engineer who had no part in them, with the
+RTL patch, the stage script, the cone extraction and the sign-off configuration. The patched ring node was
+simulated alone in Icarus, the patched bench was run in Verilator on the ring, core_reset, ring_reset and
+errors runs, and the cone extraction was run on the synthesized netlists. The OpenROAD stage itself was
+read, not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``drn_ready`` arrives 410 ps into the cycle, and the first patch fed it through an inverter and two
+       gates into the 32 counter registers in the ring node, on the net after the port buffer that already
+       drives about 290 load enables. The ready paths are the block's tightest.
+     - serious
+     - The last beat is registered beside the drain port (``drain_taken`` and ``drain_taken_err`` in
+       ``pce``) and counted in the ring node one cycle later. The specification says so.
+     - the ECO stage's patch endpoint paths (``eco1_grt_paths.txt``); port budgets in the ECO block's
+       sign-off
+   * - E2
+     - The first ``signoff/pce_eco1.toml`` had no ``[frozen]`` table, so sign-off never compared the ECO
+       block with release 1.2.
+     - serious
+     - A ``[frozen]`` table against release 1.2's database, keeping ports, pins, pin order, outline,
+       placement and clock tree, with the added registers, removed gates and moved cells listed apart.
+     - ``frozen`` in the ECO block's sign-off
+   * - E3
+     - The change search hashed a register's inputs but not its type, which in the generic netlist holds
+       the reset value and the enable polarity. A register whose reset value went from 0 to 1 and whose
+       enable was inverted read as unchanged on a small case.
+     - moderate
+     - A register whose generic type differs, or which gains a pin, counts as changed.
+     - ``equiv`` in the ECO block's sign-off; the small case in the reviewer's scratch run
+   * - E4
+     - Synthesis restructures the whole read multiplexer and the ring word logic, so the patch copies about
+       600 gates for a 32-bit counter and removes about 400, and some frozen nets reused by the patch gain
+       over 100 loads.
+     - moderate
+     - Not changed. A kept net in the patched RTL would tie its synthesis to the frozen structure, which
+       the frozen flow never had. The repair buffers the reused nets, and the patch size is a goal of the
+       ECO's configuration (``cells_added``).
+     - ``eco1_patch.txt`` and ``eco1_edits.txt``; ``cells_added`` in the ECO block's sign-off
+   * - E5
+     - Each added register went on the leaf of its nearest ungated flop, so the 32 flops could land on one or
+       two leaf nets of about ten sinks.
+     - moderate
+     - At most two added sinks a leaf, and the stage report lists each hook-up with the leaf's sinks before.
+     - ``eco1_edits.txt``; ``clock_tree`` and the clock checks in the ECO block's sign-off
+   * - E6
+     - Repair ran with 10 ps margins over the whole block, whose own slack is smaller in places, and only
+       start cells were held, so buffers could go on held cells' nets.
+     - moderate
+     - Nets away from the patch are held as well as cells.
+     - ``eco1_edits.txt`` (cells added against the touched nets); ``placement`` in ``frozen``
+   * - E7
+     - The added scan flops took ``scan_en`` ahead of its port buffer and its tree, and the net was never
+       routed again.
+     - moderate
+     - ``SE`` takes the scan enable net of the chain neighbour, which is routed again.
+     - the scan shift check on the ECO block; shift-mode timing in its sign-off
+   * - E8
+     - The meeting cases were stated at internal edges that the ports do not show.
+     - moderate
+     - The specification also gives the outcome at the ports (before the request, after the response,
+       either in between).
+     - the ring run's clear and read sweeps against the model
+   * - E9
+     - A chunk that ends while the core is held in reset was not covered by the text.
+     - minor
+     - The specification says that it is not counted.
+     - the core_reset run
+   * - E10
+     - The interface described the clock gating of the counter, an implementation detail.
+     - minor
+     - Moved to the plan's ECO 1 section.
+     - reading
+   * - E11
+     - Saturation needs about 17 million cycles, which no bench run reaches, so a fault in either limit would
+       pass the bench.
+     - moderate
+     - An own check (``checks/drain_saturation.sh``) runs the saturation on the patched RTL in
+       ``make signoff``, and is seen to fail on a copy without the limit.
+     - the drain-saturation check and its selftest
+   * - E12
+     - On a router stop (DRT-1231) the stage comment promised a second route but the code stopped, and the
+       plan did not say that the router may move untouched wires.
+     - minor
+     - The stage routes every signal net again, untouched clock nets aside, when the route of the touched
+       nets stops, and the plan says that untouched wires can move.
+     - the ECO stage log
+   * - E13
+     - Every resized start cell is free in the second legalization, so cells that still fit could move.
+     - minor
+     - Not changed. Every start cell that moves is listed in the stage report and under ``except`` in
+       ``frozen``, and ``cells_moved`` is a goal of the ECO's configuration.
+     - ``eco1_edits.txt``; ``placement`` in ``frozen``

@@ -100,25 +100,27 @@ signoff/pce.sources.toml: $(STAMPS)/feed_points
 	$(OPENROAD) scripts/feed_points.tcl
 
 # sign-off
-# release 1.2 and the ECO 1 block are built and judged in one run. The two flows and the two sign-off runs each go
-# side by side; the own checks run one design after the other, since they share signoff/pending
+# release 1.2 and the ECO 1 block are built and judged in one run. Release 1.2's views, own checks and sign-off go
+# beside the ECO's flow, and the ECO's own checks beside its sign-off. The own checks of the two designs never run
+# at once, since they share signoff/pending
 signoff:
-	$(MAKE) -j2 signoff-inputs
-	-$(MAKE) checks
-	-$(MAKE) checks-eco1
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) -j2 signoff-release signoff-eco1
-	$(MAKE) ir-report ir-report-eco1
+	$(MAKE) -j2 signoff-release eco1-all
+	$(MAKE) -j2 signoff-eco1 checks-eco1-pending
+	$(MAKE) ir-report-eco1
 	@exit $$(( $$(cat $(SIGNOFF_OUT)/full.status) | $$(cat $(SIGNOFF_OUT)/eco1.status) ))
 
-.PHONY: signoff-inputs signoff-release signoff-eco1 ir-report-eco1
-signoff-inputs: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml eco1-all
-
-signoff-release:
+.PHONY: signoff-release signoff-eco1 checks-eco1-pending ir-report-eco1
+signoff-release: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml
+	-$(MAKE) checks
 	signoff run signoff/pce.toml -j 7 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	$(MAKE) ir-report
 
 signoff-eco1:
 	signoff run signoff/pce_eco1.toml -j 7 --record --out $(SIGNOFF_OUT)/eco1; echo $$? > $(SIGNOFF_OUT)/eco1.status
+
+checks-eco1-pending:
+	-$(MAKE) checks-eco1
 
 # drop per rail and its map, from the sign-off run's drop analysis
 ir-report:

@@ -389,11 +389,17 @@ foreach entry $added_registers {
 }
 
 # timing repair on the new logic
-# every start cell and net away from the patch is held, so that the repair sees no more than the change
+# every start cell and net away from the patch is held, so that the repair sees no more than the change. Start
+# registers are held too, since a register resized on its leaf is a change of the tree
 estimate_parasitics -placement
 set held_cells 0
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held_cells
+            continue
+        }
         set patch_neighbour 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -419,7 +425,26 @@ set figures_placed [eco_figures]
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer" -skip_last_gasp
+
+# hold buffers go ahead of start registers' scan inputs too, so the registers are free for the hold repair,
+# and any that it resizes goes back to its start master
+set start_registers {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend start_registers $inst
+    }
+}
 repair_timing -hold -hold_margin 10
+set registers_restored 0
+foreach inst $start_registers {
+    set master [lindex [dict get $start_cells [$inst getName]] 0]
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr registers_restored
+    }
+}
+puts "eco1: start registers resized by the hold repair and restored $registers_restored"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -446,13 +471,15 @@ legalize
 check_placement -verbose
 
 # global route of the touched nets
+# their detailed wires are removed only after it, since the incremental global route crashes on a net whose
+# wire goes while it runs
+set overflow [route_overflow [list -end_incremental -verbose -congestion_report_file $report_dir/eco1_congestion.rpt]]
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set overflow [route_overflow [list -end_incremental -verbose -congestion_report_file $report_dir/eco1_congestion.rpt]]
 estimate_parasitics -global_routing
 set figures_grt [eco_figures]
 set patch_pins {}
@@ -473,7 +500,7 @@ write_db $out_dir/eco1_grt.odb
 # should the router stop on a pin without access (DRT-1231), every signal wire but those of the untouched clock
 # nets is removed and the block is routed again from its guides, as the release's ECO stage does
 proc route_block {} {
-    set_thread_count 14
+    set_thread_count 8
     set failed [catch {detailed_route -output_drc $::report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
     set_thread_count 8
     return [list $failed $message]
@@ -520,6 +547,7 @@ foreach inst [$block getInsts] {
 set lines [list \
     "patch cells [llength $eco_cells], added registers [llength $eco_registers]" \
     "cells added [llength $added] (patch, registers and repair)" \
+    {*}[lmap entry $added_registers {string cat "  added register " [[lindex $entry 0] getName]}] \
     "gates removed [llength $removed]" \
     {*}[lmap name $removed {string cat "  removed " $name}] \
     "start cells resized [llength $resized]" \
