@@ -497,10 +497,13 @@ write_report $report_dir/eco1_grt_paths.txt [split $paths \n]
 write_db $out_dir/eco1_grt.odb
 
 # detailed route of the touched nets
-# should the router stop on a pin without access (DRT-1231), every signal wire but those of the untouched clock
+# the router takes clock nets on every signal layer, as the release's ECO stage gives it, since their wires reach
+# the sinks' pins on M2 to M4. With the global route's M5 to M7 it did not converge (10,093 violations after eight
+# passes in run 030). Should the router stop on a pin without access (DRT-1231), every signal wire but those of the untouched clock
 # nets is removed and the block is routed again from its guides, as the release's ECO stage does
 proc route_block {} {
     set_thread_count 8
+    set_routing_layers -signal M2-M7 -clock M2-M7
     set failed [catch {detailed_route -output_drc $::report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
     set_thread_count 8
     return [list $failed $message]
