@@ -441,7 +441,8 @@ The change that adds ``DRAIN_COUNT`` (the interface specification, Drained-strip
 RTL patch, the stage script, the cone extraction and the sign-off configuration. The patched ring node was
 simulated alone in Icarus, the patched bench was run in Verilator on the ring, core_reset, ring_reset and
 errors runs, and the cone extraction was run on the synthesized netlists. The OpenROAD stage itself was
-read, not run.
+read, not run. The ECO stage has since run to its global route and its route (run 030), but the ECO block
+has not been through sign-off yet, so the rows that name its sign-off are covered only once that run is made.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +530,12 @@ read, not run.
      - On a router stop (DRT-1231) the stage comment promised a second route but the code stopped, and the
        plan did not say that the router may move untouched wires.
      - minor
-     - The stage routes every signal net again, untouched clock nets aside, when the route of the touched
-       nets stops, and the plan says that untouched wires can move.
-     - the ECO stage log
+     - The stage routes every signal net again from its guides, untouched clock nets aside, as the release's
+       ECO stage does. Run 030 showed both parts of the case: the route of the touched nets stopped on
+       DRT-1231, and a second route in the same session stalled at 10,093 violations, so the stage no longer
+       tries the first.
+     - run 030 (the stage's route and a route of every signal net from its global-route database in a session
+       of its own)
    * - E13
      - Every resized start cell is free in the second legalization, so cells that still fit could move.
      - minor

@@ -18,6 +18,12 @@ is 252.018 x 189.000 um, and its views carry the pin geometry to the nanometre. 
 1.0's views are built from run 008 (flow commit 083634d), which is not signed off. Figures of earlier runs are
 named as such.
 
+The ``DRAIN_COUNT`` register at ``0x009`` (the Goshawk-PCE interface, Drained-stripe count) exists only in
+the ECO 1 build, which ``make signoff`` makes on release 1.2's routed block into ``build/pce_eco1``, with its
+own views in ``build/pce_eco1/views``. That build has no sign-off verdict yet (runs/031), so no release holds
+the register, and in release 1.2 an access to ``0x009`` returns status 2. The ECO keeps every pin, the
+outline and the placement of release 1.2, apart from the cells that ``signoff/pce_eco1.toml`` lists.
+
 Pins
 ----
 

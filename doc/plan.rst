@@ -1210,9 +1210,9 @@ The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
    chain count and scan ports are kept.
 #. Timing repair (``repair_design``, then setup and hold) runs with every start cell away from the patch
    held, adds no clock buffer and edits no clock net. A global route of the touched nets is judged for
-   overflow and for the timing of the patch's endpoints before the detailed route, which routes the nets
-   whose wires were removed. The router can still move untouched wires beside them. Should it stop on a
-   pin without access (DRT-1231), every signal net is routed again, untouched clock nets aside.
+   overflow and for the timing of the patch's endpoints before the detailed route. That route takes every
+   signal net again from its guides, untouched clock nets aside, as the release's own ECO stage does,
+   because a route of the touched nets alone stops on a pin without access (DRT-1231) on this block.
 #. The release's own closing rounds follow: flavor swaps in place for setup, slew and hold, then fill, GDS
    and the hand-off views.
 

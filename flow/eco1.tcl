@@ -496,39 +496,33 @@ set paths [utl::teeStringEnd]
 write_report $report_dir/eco1_grt_paths.txt [split $paths \n]
 write_db $out_dir/eco1_grt.odb
 
-# detailed route of the touched nets
-# the router takes clock nets on every signal layer, as the release's ECO stage gives it, since their wires reach
-# the sinks' pins on M2 to M4. With the global route's M5 to M7 it did not converge (10,093 violations after eight
-# passes in run 030). Should the router stop on a pin without access (DRT-1231), every signal wire but those of the untouched clock
-# nets is removed and the block is routed again from its guides, as the release's ECO stage does
+# detailed route
+# every signal net is routed again from its guides, untouched clock nets aside, as the release's ECO stage does.
+# A route of the touched nets alone stops on a pin without access (DRT-1231, a scan enable pin beside an added
+# flop), and a second route in the same session, after that stop, stalled at 10,093 violations (run 030)
 proc route_block {} {
     set_thread_count 8
     set_routing_layers -signal M2-M7 -clock M2-M7
     set failed [catch {detailed_route -output_drc $::report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
-    set_thread_count 8
     return [list $failed $message]
 }
-set nets_rerouted [dict size $touched_nets]
-set route_again ""
+set nets_rerouted 0
+set clock_kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+        incr clock_kept
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr nets_rerouted
+}
+incr nets_rerouted [dict size $touched_nets]
 lassign [route_block] failed message
 if {$failed} {
-    puts "eco1: detailed route of the touched nets stopped: $message"
-    set route_again "the route of the touched nets stopped ([string range $message 0 160]), routed again with every signal net"
-    set nets_rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr nets_rerouted
-    }
-    lassign [route_block] failed message
-    if {$failed} {
-        error "eco1: detailed route stopped: $message"
-    }
+    error "eco1: detailed route stopped: $message"
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
@@ -562,8 +556,7 @@ set lines [list \
     "scan" \
     {*}[lmap line $chain_inserts {string cat "  " $line}] \
     "nets touched [dict size $touched_nets]" \
-    "nets routed again in detail $nets_rerouted" \
-    {*}[expr {$route_again eq "" ? {} : [list "  $route_again"]}] \
+    "nets routed again in detail $nets_rerouted, clock nets that kept their wires $clock_kept" \
     "global route overflow $overflow" \
     "router violations $violations" \
     "" \

@@ -5,8 +5,9 @@ The machine had been replaced, so no database of release 1.2 was left. The relea
 checkout of commit a420d0c (its flow is that of commit 1fb76f6) with ``make finish``, in 102 minutes, beside
 the work on ECO 1. The ECO stage (``flow/eco1.tcl``, the plan's ECO 1 section) was then tried up to its global
 route, first on that build's ``6_grt.odb`` and then on its ``6_final.odb``, and the frozen comparison of the
-sign-off command was run on the result with ``--only frozen``. These trials decided the stage's form, and the
-clean run (run 031) was started from their outcome.
+sign-off command was run on the result with ``--only frozen``. These trials decided the stage's form. The clean run
+(run 031) was started from their outcome at the global route, and stopped when the detailed route of the
+stage was found to stall.
 
 Finding the change
 ------------------
@@ -46,8 +47,14 @@ Faults met and fixed
   was).
 - The route of the touched nets alone stopped on ``[ERROR DRT-1231] Pin
   g_bank\[0\].u_bank.refill_data\[82\]_reg/SE does not have access point``, a pin of the scan enable branch that
-  an added flop joins, as run 023 found for the release's ECO. The stage then routes every signal net again,
-  untouched clock nets aside.
+  an added flop joins, as run 023 found for the release's ECO. The stage then routed every signal net again in
+  the same session, untouched clock nets aside, and that route stalled: 47,010 violations after the first pass,
+  16,234 after the second and 10,093 after the eighth, where the release's own ECO stage goes from 33,166 to
+  5,625, 332 and 0 in nine passes on the same block. Giving the router M2 to M7 for clock nets, as the
+  release's stage does, left the first pass at exactly 47,010. The same route of every signal net, started in a
+  session of its own from the stage's global-route database, read 39,461 and 8,685 after its first two passes.
+  The stage now routes every signal net at once, as the release's ECO stage does, and no longer tries the
+  touched nets alone first.
 
 Result at global route
 ----------------------

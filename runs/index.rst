@@ -329,6 +329,27 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 60,877
      - 9,157
+   * - 030
+     - 58faaec
+     - release 1.2 rebuilt to ``6_final``; ECO 1 stage to global route (patch endpoints, global-route
+       parasitics); its detailed route stalled
+     - -54.5 (patch)
+     - not read
+     - +9.3 (FF, patch)
+     - 0
+     - 10,093 (router, stalled)
+     - 738 added, 402 removed (ECO)
+     - not read
+   * - 031
+     - 58faaec
+     - clean ``make signoff`` of release 1.2 and ECO 1, stopped in release 1.2's ECO stage; no verdict
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
 
 
 Records
@@ -364,4 +385,6 @@ Records
    027_hold_drift
    028_tree_attempt
    029_release
+   030_eco1_trials
+   031_release_attempt
    verdicts

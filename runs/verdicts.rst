@@ -1,4 +1,4 @@
-Sign-off verdicts of runs 008 to 029
+Sign-off verdicts of runs 008 to 031
 =====================================
 
 Every run from 008 on took its routed block through the full sign-off, ``signoff run signoff/pce.toml
@@ -191,3 +191,12 @@ check compared 17 figures with ``runs/signoff.csv`` and passed. Its own checks p
 targets (insertion 368.8 ps against 273 ps, skew 69.0 ps against 45 ps), which stand in ``signoff/pending``.
 An earlier start at commit 3963026 was stopped in its detailed route to change the ECO report and gave no
 verdict.
+
+Runs 030 and 031 and ECO 1
+--------------------------
+
+Run 030 rebuilt release 1.2 on a replaced machine and tried the ECO 1 stage on it, with the frozen comparison of
+the sign-off command alone (``--only frozen``), which passed with the generated except list. Run 031, the first
+clean ``make signoff`` of release 1.2 and ECO 1 from commit 58faaec, was stopped in release 1.2's own ECO stage
+after 96 minutes, before any sign-off ran, when the ECO 1 stage's detailed route was found to stall
+(runs/031). Neither run gave a verdict, and release 1.2 stays the signed-off release.
