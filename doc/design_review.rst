@@ -530,10 +530,11 @@ has not been through sign-off yet, so the rows that name its sign-off are covere
      - On a router stop (DRT-1231) the stage comment promised a second route but the code stopped, and the
        plan did not say that the router may move untouched wires.
      - minor
-     - The stage routes every signal net again from its guides, untouched clock nets aside, as the release's
-       ECO stage does. Run 030 showed both parts of the case: the route of the touched nets stopped on
-       DRT-1231, and a second route in the same session stalled at 10,093 violations, so the stage no longer
-       tries the first.
+     - The stage routes every signal net again from its guides, untouched clock nets aside, and keeps a free
+       site on each side of its new and resized cells, both as the release's ECO stage does. Run 030 showed the
+       case: the route of the touched nets stopped on DRT-1231 at a pin beside an added flop, and routes of
+       every net stalled (10,093 violations after eight passes in the stage, 6,704 with 156 on M1 after three
+       in a session of its own). The padded stage has not been run yet.
      - run 030 (the stage's route and a route of every signal net from its global-route database in a session
        of its own)
    * - E13

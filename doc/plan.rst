@@ -1204,7 +1204,7 @@ The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
 #. The changed registers are moved to their new cones, and the gates left without a load are removed, back
    from the old cones.
 #. New cells are placed at the mean of the cells they read and drive, and legalized with every start cell
-   locked.
+   locked and a free site on each side of every new cell, as in the release's ECO stage.
 #. Each added register becomes a scan flop on the nearest leaf net of its own clock and gate, which is the
    only clock change, and goes into its chain just ahead of the nearest flop of the same clock, so that
    chain count and scan ports are kept.

@@ -268,14 +268,23 @@ foreach inst $added {
 }
 
 # legalization moves new cells only
+# new and resized cells keep a site free on each side, as in the release's ECO stage, because an abutting new cell
+# can leave a neighbour's pin without router access. Without it, run 030's route stopped on such a pin (DRT-1231)
+# and a route of every net still held 156 M1 spacing violations after three passes
 proc legalize {} {
     set locked {}
+    set free {}
     foreach inst [$::block getInsts] {
         if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
             && [lsearch -exact $::resized [$inst getName]] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            lappend free [get_cells [$inst getName]]
         }
+    }
+    if {[llength $free] > 0} {
+        set_placement_padding -instances $free -left 1 -right 1
     }
     detailed_placement
     foreach inst $locked {

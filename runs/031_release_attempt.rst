@@ -11,9 +11,11 @@ It was stopped because the same ECO stage, run beside it on run 030's build of r
 DRT-1231, the route of every signal net in the same session went from 47,010 violations to 16,234 after its
 second pass and only to 10,093 after its eighth, where the release's own ECO stage reaches 0 on the same block
 in nine passes. Run 031 carried that stage unchanged and would have met the same stall, with hours of routing
-and no verdict at its end, so it was stopped. The stage now routes every signal net at once in a session that
-has made no route before (commit after 4a898bf), which read 8,685 violations after two passes on the same
-global-route database.
+and no verdict at its end, so it was stopped. A route of every signal net in a session of its own, from the
+stage's global-route database, read 39,461, 8,685 and 6,704 violations after three passes, 156 of them M1
+spacing, which points at the legalization: the stage placed new cells against their neighbours, where the
+release's ECO stage keeps a site free on each side. The stage now does the same and routes every signal net at
+once. That fix has not been run yet.
 
 This is the first of the two clean runs that the job allows.
 
