@@ -398,17 +398,13 @@ foreach entry $added_registers {
 }
 
 # timing repair on the new logic
-# every start cell and net away from the patch is held, so that the repair sees no more than the change. Start
-# registers are held too, since a register resized on its leaf is a change of the tree
+# every start cell and net away from the patch is held, so that the repair sees no more than the change. A start
+# register beside the patch is left free, since a held load pin stops the buffering of its net (RSZ-3006 in run
+# 030), and goes back to its start master after the repair
 estimate_parasitics -placement
 set held_cells 0
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr held_cells
-            continue
-        }
         set patch_neighbour 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -435,16 +431,13 @@ set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer" -skip_last_gasp
 
-# hold buffers go ahead of start registers' scan inputs too, so the registers are free for the hold repair,
-# and any that it resizes goes back to its start master
+repair_timing -hold -hold_margin 10
 set start_registers {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 0
         lappend start_registers $inst
     }
 }
-repair_timing -hold -hold_margin 10
 set registers_restored 0
 foreach inst $start_registers {
     set master [lindex [dict get $start_cells [$inst getName]] 0]
@@ -453,7 +446,7 @@ foreach inst $start_registers {
         incr registers_restored
     }
 }
-puts "eco1: start registers resized by the hold repair and restored $registers_restored"
+puts "eco1: start registers resized by the repair and restored $registers_restored"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }

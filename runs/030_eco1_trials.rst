@@ -41,10 +41,11 @@ Faults met and fixed
   11), because the touched nets' detailed wires were removed inside the incremental window. They are now
   removed after it, as the release's ECO stage does.
 - With start registers free, the repair upsized 11 of them and the legalizer moved them (17 start cells moved in
-  all). Start registers are now held in the setup repair. Held in the hold repair too, the repair stopped
-  (``RSZ-3009 insert_buffer failed on drvr_pin 'u_ring_node.drain_err_count\[11\]_reg/QN'``) on a start
-  register's scan input behind an added flop, so they are free there and any that it resizes is restored (none
-  was).
+  all). Held (dont-touch) registers then stopped the repair twice, once in the hold repair
+  (``RSZ-3009 insert_buffer failed on drvr_pin 'u_ring_node.drain_err_count\[11\]_reg/QN'``) and once in
+  ``repair_design`` after the padding below (``RSZ-3006 Failed to insert buffer before loads for net _05613_``,
+  a held scan input on the net), because a held load pin stops the buffering of its net. Start registers beside
+  the patch are now free in the repair and go back to their start masters after it, so none moves.
 - The route of the touched nets alone stopped on ``[ERROR DRT-1231] Pin
   g_bank\[0\].u_bank.refill_data\[82\]_reg/SE does not have access point``, a pin of the scan enable branch that
   an added flop joins, as run 023 found for the release's ECO. The stage then routed every signal net again in
