@@ -90,3 +90,10 @@ The own checks were run on the global-route database and the patched RTL: scan s
 480 flops), floorplan PASS (26 chains, no flop off them), four-state PASS, latency PASS (8 cycles), spill rate
 PASS (926 beats per kcycle). The saturation check ran on the patched RTL in 76 s of simulation (17.4 million
 cycles) and passed, and failed on a copy without the limit.
+
+The stage as it now stands (padding, start registers free and restored, commit b5f0a54) was run once more to its
+global route on the same ``6_final.odb``: 677 cells added, 402 removed, 15 resized and 9 moved by the frozen
+comparison (PASS with the except list generated from that run), 1,154 nets rerouted, overflow 0, 22 start
+registers restored after the repair, and the patch endpoints at -59.4 ps of setup worst at SS with
+global-route parasitics (``u_ring_node.read_data``). Its detailed route and closing rounds were not run, so
+whether the SLVT swaps recover the read multiplexer's setup is open.
