@@ -1203,8 +1203,12 @@ The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
    Synthesis buffers are left out. An input port is read after its own buffer.
 #. The changed registers are moved to their new cones, and the gates left without a load are removed, back
    from the old cones.
-#. New cells are placed at the mean of the cells they read and drive, and legalized with every start cell
-   locked and a free site on each side of every new cell, as in the release's ECO stage.
+#. New cells are placed at the mean of the cells they read and drive, then spread over bins of 5 um so that
+   no bin's start cells and new cells, each new cell with a free site on either side, fill more than 55 % of
+   its row area; a cell that must leave its own bin takes the nearest bin with room. They are legalized with
+   every start cell locked and a free site on each side of every new cell, as in the release's ECO stage.
+   Without the spreading the patch pulled together into a few bins at 73 to 85 % cell area, where most of the
+   block's bins hold 40 to 55 %, and the detailed route stalled there (run 032).
 #. Each added register becomes a scan flop on the nearest leaf net of its own clock and gate, which is the
    only clock change, and goes into its chain just ahead of the nearest flop of the same clock, so that
    chain count and scan ports are kept.

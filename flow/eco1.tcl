@@ -262,10 +262,91 @@ foreach inst $added {
     if {![dict exists $estimate $inst]} {
         error "eco1: [$inst getName] has no placed neighbour"
     }
+}
+
+# the new cells spread over bins of 5 um, each up to 55 % of its row area with start cells and new cells with
+# their free sites. Placed at their estimates alone, the patch pulled together into a few bins, reaching 73 to 85 %
+# cell area where most of the block's bins hold 40 to 55 %, and the route of every net stalled there at about
+# 2,000 violations after ten passes, all of them within 30 um of the patch (run 032)
+proc overlap {a0 a1 b0 b1} {
+    return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
+}
+set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set bin_fill 0.55
+set added_names [dict create]
+foreach inst $added {
+    dict set added_names [$inst getName] 1
+}
+set bin_room [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set i [expr {[$box xMin] / $bin_size}]} {$i * $bin_size < [$box xMax]} {incr i} {
+        for {set j [expr {[$box yMin] / $bin_size}]} {$j * $bin_size < [$box yMax]} {incr j} {
+            set area [expr {double([overlap [$box xMin] [$box xMax] [expr {$i * $bin_size}] [expr {($i + 1) * $bin_size}]])
+                            * [overlap [$box yMin] [$box yMax] [expr {$j * $bin_size}] [expr {($j + 1) * $bin_size}]]}]
+            dict set bin_room "$i $j" [expr {([dict exists $bin_room "$i $j"] ? [dict get $bin_room "$i $j"] : 0.0)
+                                             + $bin_fill * $area}]
+        }
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isFiller] || [dict exists $added_names [$inst getName]]} {
+        continue
+    }
+    for {set i [expr {[$box xMin] / $bin_size}]} {$i * $bin_size < [$box xMax]} {incr i} {
+        for {set j [expr {[$box yMin] / $bin_size}]} {$j * $bin_size < [$box yMax]} {incr j} {
+            if {![dict exists $bin_room "$i $j"]} {
+                continue
+            }
+            set area [expr {double([overlap [$box xMin] [$box xMax] [expr {$i * $bin_size}] [expr {($i + 1) * $bin_size}]])
+                            * [overlap [$box yMin] [$box yMax] [expr {$j * $bin_size}] [expr {($j + 1) * $bin_size}]]}]
+            dict set bin_room "$i $j" [expr {[dict get $bin_room "$i $j"] - ([$master isBlock] ? 1.0 / $bin_fill : 1.0) * $area}]
+        }
+    }
+}
+set spread_moves 0
+set bin_count [dict create]
+foreach inst $added {
     lassign [dict get $estimate $inst] x y
+    set master [$inst getMaster]
+    set need [expr {double([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
+    set best ""
+    set best_distance 0
+    dict for {key room} $bin_room {
+        if {$room < $need} {
+            continue
+        }
+        lassign $key i j
+        set dx [expr {max(0, $i * $bin_size - $x, $x - ($i + 1) * $bin_size)}]
+        set dy [expr {max(0, $j * $bin_size - $y, $y - ($j + 1) * $bin_size)}]
+        set distance [expr {$dx + $dy}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $key
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no bin has room for [$inst getName]"
+    }
+    dict set bin_room $best [expr {[dict get $bin_room $best] - $need}]
+    lassign $best i j
+    if {$best_distance > 0} {
+        # a cell moved off its estimate takes the next point of a low-discrepancy sequence in its bin, since
+        # cells clamped to the bin's edge nearest their estimates piled up there and the legalizer pushed half of
+        # them back into the full bin beside it (run 032)
+        dict incr bin_count $best
+        set k [dict get $bin_count $best]
+        set x [expr {$i * $bin_size + int(fmod($k * 0.6180340, 1.0) * ($bin_size - [$master getWidth]))}]
+        set y [expr {$j * $bin_size + int(fmod($k * 0.7548777, 1.0) * ($bin_size - [$master getHeight]))}]
+        incr spread_moves
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+puts "eco1: new cells spread over bins of 5 um up to [expr {round(100 * $bin_fill)}] %, $spread_moves moved off their estimates"
 
 # legalization moves new cells only
 # new and resized cells keep a site free on each side, as in the release's ECO stage, because an abutting new cell
@@ -501,9 +582,11 @@ write_db $out_dir/eco1_grt.odb
 # detailed route
 # every signal net is routed again from its guides, untouched clock nets aside, as the release's ECO stage does.
 # A route of the touched nets alone stops on a pin without access (DRT-1231, a scan enable pin beside an added
-# flop), and a second route in the same session, after that stop, stalled at 10,093 violations (run 030)
+# flop), and a second route in the same session, after that stop, stalled at 10,093 violations (run 030).
+# The route takes 7 threads, since make runs release 1.2's sign-off on 7 beside it; a route repeats exactly only
+# at one thread count, and run 032 routed the spread patch clean at 7
 proc route_block {} {
-    set_thread_count 8
+    set_thread_count 7
     set_routing_layers -signal M2-M7 -clock M2-M7
     set failed [catch {detailed_route -output_drc $::report_dir/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
     return [list $failed $message]
