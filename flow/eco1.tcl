@@ -481,7 +481,7 @@ foreach entry $added_registers {
 # timing repair on the new logic
 # every start cell and net away from the patch is held, so that the repair sees no more than the change. A start
 # register beside the patch is left free, since a held load pin stops the buffering of its net (RSZ-3006 in run
-# 030), and goes back to its start master after the repair
+# 030)
 estimate_parasitics -placement
 set held_cells 0
 foreach inst [$block getInsts] {
@@ -513,21 +513,19 @@ repair_design
 repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer" -skip_last_gasp
 
 repair_timing -hold -hold_margin 10
-set start_registers {}
+# start registers keep the sizes that the repair gave them. Put back to their start masters after the repair
+# (run 032), they drove the patch's loads with their old strength: after the closing rounds 30 pins read 360 ps
+# of slew against 320, all on the net of drain_seq_stream[0]_reg/QN, and setup stood at -62 ps. A resized
+# register that no longer fits its place is legalized with the new cells, and the moved cells go to the except
+# list
+set registers_resized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-        lappend start_registers $inst
+    if {[dict exists $start_cells [$inst getName]] && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+        && [lindex [dict get $start_cells [$inst getName]] 0] ne [$inst getMaster]} {
+        incr registers_resized
     }
 }
-set registers_restored 0
-foreach inst $start_registers {
-    set master [lindex [dict get $start_cells [$inst getName]] 0]
-    if {[$inst getMaster] ne $master} {
-        $inst swapMaster $master
-        incr registers_restored
-    }
-}
-puts "eco1: start registers resized by the repair and restored $registers_restored"
+puts "eco1: start registers resized by the repair $registers_resized"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -652,4 +650,6 @@ foreach label {"setup wns SS ps" "setup tns SS ps" "hold wns FF ps" "hold wns SS
     lappend lines [format "%-30s %10s %10s" $label $placed $grt]
 }
 write_report $report_dir/eco1_edits.txt $lines
+# the release's closing rounds append their figures to the ECO stage's edit report under this name
+write_report $report_dir/8_eco_edits.txt $lines
 write_db $out_dir/8_eco_routed.odb

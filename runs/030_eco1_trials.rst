@@ -54,7 +54,7 @@ Faults met and fixed
   5,625, 332 and 0 in nine passes on the same block. Giving the router M2 to M7 for clock nets, as the
   release's stage does, left the first pass at exactly 47,010. The same route of every signal net, started in a
   session of its own from the stage's global-route database, read 39,461 and 8,685 after its first two passes.
-  After its third pass it still held 6,704, 156 of them M1 spacing violations, which no route can mend. The
+  After its third pass it still held 6,704, 156 of them M1 spacing violations (run 032 found these fall to 2 by the fourth pass; the stall lay in the patch's density). The
   release's ECO stage keeps a free site on each side of every new or resized cell before legalizing, because
   an abutting new cell can leave a neighbour's pin without router access, and the ECO 1 stage did not. The
   stage now pads its new and resized cells in the same way and routes every signal net at once, as the

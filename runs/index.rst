@@ -350,6 +350,17 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - not read
      - not read
      - not read
+   * - 032
+     - 579800c, 17a23b0 and the last
+     - ECO 1 stage trials on run 030's build: patch spread over 5 um bins, detailed route clean after 20 passes;
+       closing rounds left setup and one slew net failing
+     - -62.4 (SS, after the closing rounds)
+     - not read
+     - +1.5 (FF)
+     - 0
+     - 0 (router)
+     - 681 added, 402 removed (ECO)
+     - not read
 
 
 Records
@@ -387,4 +398,5 @@ Records
    029_release
    030_eco1_trials
    031_release_attempt
+   032_eco1_route
    verdicts
