@@ -74,8 +74,12 @@ would have stopped there too.
 
 Two fixes follow (commit after 17a23b0): the ECO 1 stage writes its edit report under that name as well, and
 start registers keep the sizes the repair gives them, legalized with the new cells where they no longer fit,
-any cell so moved going to the except list. A trial of the stage with the second fix (trial D) reached its
-repair (24 start registers resized and kept) when this record was written; its global route, detailed route and
-closing rounds were not read, so neither fix has been seen to work, and the except list in
-``signoff/pce_eco1.toml`` is still that of the stage of trial C (9 moved cells), to be made again from trial
-D's report. No hold round, finish, views, own check or sign-off ran on the ECO block in this run.
+any cell so moved going to the except list. A trial of the stage with the second fix (trial D) kept 24
+start registers resized by the repair. The edit report's new name has not been seen read by the closing script.
+
+Trial D's stage then finished: global route overflow 0, the patch endpoints at -23.8 ps of setup at SS with
+global-route parasitics (-76.1 in trial C), no slew violation (30 in trial C), clock pin slew 67.4 ps at SS
+(33.8 in trial C, from the resized registers' clock pins), and the detailed route clean. 39 start cells were
+resized and 29 moved, so the except list in ``signoff/pce_eco1.toml`` was made again from trial D's report
+(``scripts/eco_frozen.py``) with 29 moved cells and the ``cells_moved`` goal with it; ``--only frozen`` was not
+run on it. Its closing rounds, hold round, finish, views, own checks and sign-off did not run.
