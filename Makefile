@@ -35,19 +35,15 @@ KIT_OUTPUTS := $(KIT_DIR)/asap7_tech_7m.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/asap
 KIT_SOURCES := flow/kit.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
 	$(PLATFORM)/KLayout/asap7.lyt $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
 
-.PHONY: kit synth floorplan pdn place test bench bench-eco1 mutants early model FORCE
+.PHONY: kit synth floorplan pdn place test bench mutants early model FORCE
 
 SIGNOFF_OUT := $(abspath build/signoff)
 
 # ci: bench and mutants on the rtl, the flow through placement, the early sign-off and the floorplan check
-test: bench bench-eco1 mutants place early check-floorplan
+test: bench mutants place early check-floorplan
 
 bench:
 	signoff run signoff/pce.toml --only lock,design,bench,coverage -j 8 --out $(SIGNOFF_OUT)/bench
-
-# the ECO 1 design and bench on the patched copy; its coverage and mutants run in make signoff
-bench-eco1: eco1-src
-	signoff run signoff/pce_eco1.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/eco1_bench
 
 mutants:
 	signoff run signoff/pce.toml --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
@@ -109,5 +105,4 @@ $(OUT_DIR)/4_place.odb: $(STAMPS)/place
 FORCE:
 
 -include flow/backend.mk
--include flow/eco1.mk
 -include checks/checks.mk

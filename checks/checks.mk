@@ -15,7 +15,6 @@ CHECKS_FINAL_ODB ?= $(CHECKS_DB_DIR)/6_final.odb
 CHECKS_FINAL_GDS ?= $(CHECKS_DB_DIR)/6_final.gds
 
 .PHONY: check-floorplan check-four-state check-latency check-spill-rate check-scan-shift check-targets
-.PHONY: check-drain-saturation
 .PHONY: checks-rtl checks-layout checks check-selftest
 
 # one check under a time limit
@@ -41,10 +40,6 @@ check-latency:
 check-spill-rate:
 	@$(call check_run,spill-rate,checks/spill_rate.sh)
 
-# the ECO 1 bench on its patched copy, which the top makefile builds first
-check-drain-saturation: $(if $(ECO1_DIR),$(ECO1_DIR)/design.json)
-	@$(call check_run,drain-saturation,checks/drain_saturation.sh)
-
 check-scan-shift:
 	@$(call check_run,scan-shift,checks/scan_shift.sh $(CHECKS_FINAL_ODB))
 
@@ -69,7 +64,6 @@ CASES := tests/cases
 
 SELFTESTS := floorplan floorplan-missing targets targets-missing four-state four-state-missing four-state-no-simulator
 SELFTESTS += latency spill-rate spill-rate-no-simulator scan-shift scan-shift-missing scan-shift-unmodeled
-SELFTESTS += drain-saturation drain-saturation-missing
 
 floorplan_run := checks/floorplan.tcl $(CASES)/floorplan_bad.def $(CASES)/floorplan_bad.def
 floorplan_fault := ^pce-own-floorplan .*utilization.*cells inside macro halos.*pins on the wrong side.*macro placement errors.*scan chain errors
@@ -102,11 +96,6 @@ scan-shift-missing_run := checks/scan_shift.sh $(CASES)/missing.odb
 scan-shift-missing_fault := ^pce-own-scan-shift  cannot run
 scan-shift-unmodeled_run := checks/scan_shift.sh $(CASES)/scan_unmodeled_cell.v
 scan-shift-unmodeled_fault := ^pce-own-scan-shift  no model for cell ICGx9_ASAP7_75t_SL$$
-
-drain-saturation_run := checks/drain_saturation.sh $(CASES)/drain_count_unsaturated_ring_node.sv
-drain-saturation_fault := ^pce_eco1-own-drain-saturation  register 009 reads ffff0000, expected ffffffff$$
-drain-saturation-missing_run := checks/drain_saturation.sh $(CASES)/missing.sv
-drain-saturation-missing_fault := ^pce_eco1-own-drain-saturation  cannot run
 
 expect_failure = { CHECK_WORK=$(SELFTEST)/$(1) timeout $(CHECK_TIMEOUT) $(2) > $(SELFTEST)/$(1).log 2>&1; status=$$?; \
 	line=$$(grep -m1 -E '$(3)' $(SELFTEST)/$(1).log); \

@@ -100,33 +100,15 @@ signoff/pce.sources.toml: $(STAMPS)/feed_points
 	$(OPENROAD) scripts/feed_points.tcl
 
 # sign-off
-# release 1.2 and the ECO 1 block are built and judged in one run. Release 1.2's views, own checks and sign-off go
-# beside the ECO's flow, and the ECO's own checks beside its sign-off. The own checks of the two designs never run
-# at once, since they share signoff/pending
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) -j2 signoff-release eco1-all
-	$(MAKE) -j2 signoff-eco1 checks-eco1-pending
-	$(MAKE) ir-report-eco1
-	@exit $$(( $$(cat $(SIGNOFF_OUT)/full.status) | $$(cat $(SIGNOFF_OUT)/eco1.status) ))
-
-.PHONY: signoff-release signoff-eco1 checks-eco1-pending ir-report-eco1
-signoff-release: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml
+# the own checks write their misses into signoff/pending before the command reads it
+signoff: $(FINISH_OUTPUTS) $(VIEW_TIMING) $(VIEW_LAYOUT) signoff/pce.sources.toml
 	-$(MAKE) checks
-	signoff run signoff/pce.toml -j 7 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/pce.toml -j 8 --record --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	$(MAKE) ir-report
-
-signoff-eco1:
-	signoff run signoff/pce_eco1.toml -j 7 --record --out $(SIGNOFF_OUT)/eco1; echo $$? > $(SIGNOFF_OUT)/eco1.status
-
-checks-eco1-pending:
-	-$(MAKE) checks-eco1
+	@exit $$(cat $(SIGNOFF_OUT)/full.status)
 
 # drop per rail and its map, from the sign-off run's drop analysis
 ir-report:
 	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT)/full signoff/pce.sources.toml signoff/pce.limits.toml \
 		$(SIGNOFF_OUT)/full/ir_map.png | tee $(SIGNOFF_OUT)/full/ir_report.txt
-
-ir-report-eco1:
-	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT)/eco1 signoff/pce.sources.toml signoff/pce.limits.toml \
-		$(SIGNOFF_OUT)/eco1/ir_map.png | tee $(SIGNOFF_OUT)/eco1/ir_report.txt

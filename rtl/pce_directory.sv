@@ -205,11 +205,18 @@ module pce_directory
   logic                    refill_at;
   logic [CONTEXTS-1:0]     advance;
 
+  logic                    abort_now;
+
   // landing of the last write of a burst or refill
   logic [2:0]              burst_end_valid;
   logic [CONTEXT_BITS-1:0] burst_end_context [3];
   logic [2:0]              refill_end_valid;
   logic [CONTEXT_BITS-1:0] refill_end_context [3];
+
+  // an abort takes an entry in use whose drain has not started, and a drain that starts in the same cycle counts
+  // as started
+  assign abort_now = abort_valid && entry_valid[abort_entry] && !entry_draining[abort_entry]
+                     && !(drain_start && offer_entry == abort_entry);
 
   // tag compare on the edge register
   always_comb begin
@@ -461,8 +468,8 @@ module pce_directory
       event_abort <= 1'b0;
     end else begin
       // new stripe, a cycle after its decision and ahead of any other update of the entry
-      // the next header reaches the tag compare no sooner than 127 cycles later, because the burst or its zero
-      // fill holds the issue head until then
+      // the ingress holds the next header at the tag compare for a cycle after this header has left its line, so
+      // the compare sees the new tag
       if (write_new) begin
         entry_valid[write_entry] <= 1'b1;
         tag[write_entry] <= decision_stripe;
@@ -481,7 +488,7 @@ module pce_directory
       event_reject <= decision_done && reject;
       event_poison <= head_done && !head_drop && head_poison;
       event_axi_error <= (spill_retire && spill_retire_error) || refill_error;
-      event_abort <= abort_valid && entry_valid[abort_entry] && !entry_aborted[abort_entry];
+      event_abort <= abort_now && !entry_aborted[abort_entry];
 
       // fill frontier
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -534,12 +541,6 @@ module pce_directory
         end
       end
 
-      // a full bitmap closes the stripe, the probe then decides whether it is next in its stream
-      if (decision_accept && new_bitmap == {31{1'b1}}) begin
-        entry_full[target_entry] <= 1'b1;
-        entry_recheck[target_entry] <= 1'b1;
-      end
-
       // spill complete
       if (spill_retire) begin
         entry_spilling[spill_retire_entry] <= 1'b0;
@@ -555,8 +556,8 @@ module pce_directory
       if (head_done && !head_drop && head_poison)
         entry_poisoned[owner[head_context]] <= 1'b1;
 
-      // abort
-      if (abort_valid && entry_valid[abort_entry])
+      // abort, of an entry whose drain has not started
+      if (abort_now)
         entry_aborted[abort_entry] <= 1'b1;
 
       // probe
@@ -591,6 +592,13 @@ module pce_directory
             entry_recheck[e] <= entry_full[e];
           end
         end
+      end
+
+      // a full bitmap closes the stripe, the probe then decides whether it is next in its stream; this comes after
+      // the loop above, so a new drain sequence in the closing cycle cannot clear the recheck
+      if (decision_accept && new_bitmap == {31{1'b1}}) begin
+        entry_full[target_entry] <= 1'b1;
+        entry_recheck[target_entry] <= 1'b1;
       end
 
       // drain start and release

@@ -50,6 +50,8 @@ module pce_drain
   output logic                    quiet
 );
 
+  localparam int FIFO_DEPTH = 5;
+
   logic [14:0]          next_seq [32];
 
   logic                 busy;
@@ -64,16 +66,16 @@ module pce_drain
   logic [2:0]           in_flight;
   logic [2:0]           fifo_count;
   logic [2:0]           fifo_count_now;
-  logic [1:0]           fifo_write;
-  logic [1:0]           fifo_read;
-  logic [1:0]           fifo_read_now;
+  logic [2:0]           fifo_write;
+  logic [2:0]           fifo_read;
+  logic [2:0]           fifo_read_now;
   logic                 fifo_popped;
-  logic [255:0]         fifo_data [4];
-  logic [3:0]           fifo_error;
+  logic [255:0]         fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_error;
   logic                 fifo_push;
   logic                 fifo_pop;
   logic [255:0]         fifo_push_data;
-  logic [3:0]           fifo_clk;
+  logic [FIFO_DEPTH-1:0] fifo_clk;
   logic                 room;
   logic                 zero_push;
   logic                 beat_done;
@@ -95,8 +97,9 @@ module pce_drain
 
   logic                 edge_clk;
 
-  // four buffered beats cover the reads in flight at one beat per cycle
-  assign room = (fifo_count_now + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'd4;
+  // a read's buffer entry comes free five cycles after its grant (three of read latency, the push, the pop and the
+  // registered pop count), so five buffered beats give one beat per cycle
+  assign room = (fifo_count_now + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2])) < 3'(FIFO_DEPTH);
   assign read_request = busy && !zero && room;
   assign zero_push = busy && zero && room && (in_flight == 3'd0);
   assign beat_done = read_granted || zero_push;
@@ -200,7 +203,7 @@ module pce_drain
   assign fifo_push_data = readout_data & {256{!zero_push}};
   assign fifo_pop = edge_load && !reset;
   assign fifo_count_now = fifo_count - 3'(fifo_popped);
-  assign fifo_read_now = fifo_read + 2'(fifo_popped);
+  assign fifo_read_now = (fifo_popped && fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_read + 3'(fifo_popped);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -214,16 +217,16 @@ module pce_drain
       fifo_read <= fifo_read_now;
       fifo_popped <= fifo_pop;
       if (fifo_push) begin
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= (fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_write + 3'd1;
         fifo_error[fifo_write] <= error;
       end
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_fifo
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (fifo_push && fifo_write == 2'(k)),
+      .enable    (fifo_push && fifo_write == 3'(k)),
       .reset     (1'b0),
       .scan_en   (scan_en),
       .gated_clk (fifo_clk[k])

@@ -31,7 +31,11 @@ module pce_hazard #(
   input  logic                    merge_take
 );
 
-  // eight spill records and eight refill records, each list in issue order
+  // eight spill records, and a refill record for each context rounded up to a power of two, each list in issue
+  // order
+  localparam int REFILLS = 2 ** CONTEXT_BITS;
+  localparam int REFILL_BITS = CONTEXT_BITS;
+
   logic [4:0]              spill_entry [8];
   logic [7:0]              spill_error;
   logic [3:0]              spill_tail;
@@ -42,13 +46,15 @@ module pce_hazard #(
   logic [3:0]              spill_used;
   logic [7:0]              spill_live;
 
-  logic [4:0]              refill_entry [8];
-  logic [CONTEXT_BITS-1:0] refill_context [8];
-  logic [3:0]              refill_tail;
-  logic [3:0]              ar_pointer;
+  logic [4:0]              refill_entry [REFILLS];
+  logic [CONTEXT_BITS-1:0] refill_context [REFILLS];
+  logic [REFILL_BITS:0]    refill_tail;
+  logic [REFILL_BITS:0]    ar_pointer;
   logic                    ar_half;
-  logic [3:0]              r_pointer;
-  logic [3:0]              merge_pointer;
+  logic [REFILL_BITS:0]    r_pointer;
+  logic [REFILL_BITS:0]    merge_pointer;
+  logic [REFILL_BITS:0]    refill_unread;
+  logic [REFILL_BITS:0]    refill_unmerged;
   logic                    spill_conflict;
   logic                    ar_ready;
 
@@ -70,14 +76,18 @@ module pce_hazard #(
   always_comb begin
     spill_conflict = 1'b0;
     for (int k = 0; k < 8; k++)
-      if (spill_live[k] && spill_entry[k] == refill_entry[ar_pointer[2:0]])
+      if (spill_live[k] && spill_entry[k] == refill_entry[ar_pointer[REFILL_BITS-1:0]])
         spill_conflict = 1'b1;
   end
 
-  assign refill_space = ((refill_tail - merge_pointer) != 4'd8);
+  // a refill record is in use until its last R beat has come (r_entry) and its merge has started (merge_context).
+  // Each record holds a context whose refill is pending, so with a record per context the space never runs out
+  assign refill_unread = refill_tail - r_pointer;
+  assign refill_unmerged = refill_tail - merge_pointer;
+  assign refill_space = (refill_unread != (REFILL_BITS + 1)'(REFILLS)) && (refill_unmerged != (REFILL_BITS + 1)'(REFILLS));
   assign ar_ready = (ar_pointer != refill_tail) && !spill_conflict;
-  assign r_entry = refill_entry[r_pointer[2:0]];
-  assign merge_context = refill_context[merge_pointer[2:0]];
+  assign r_entry = refill_entry[r_pointer[REFILL_BITS-1:0]];
+  assign merge_context = refill_context[merge_pointer[REFILL_BITS-1:0]];
 
   // next read request, registered a cycle ahead so that axi_arready only enables the address register
   // a take clears it for one cycle, because the pointer moves at the end of the take cycle; a spill is never pushed
@@ -89,15 +99,16 @@ module pce_hazard #(
       ar_burst <= 1'b0;
     end else begin
       ar_valid <= ar_ready && !ar_take;
-      ar_entry <= refill_entry[ar_pointer[2:0]];
+      ar_entry <= refill_entry[ar_pointer[REFILL_BITS-1:0]];
       ar_burst <= ar_half;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 8; k++)
         spill_entry[k] <= '0;
+      for (int k = 0; k < REFILLS; k++) begin
         refill_entry[k] <= '0;
         refill_context[k] <= '0;
       end
@@ -132,19 +143,19 @@ module pce_hazard #(
       end
 
       if (refill_push) begin
-        refill_entry[refill_tail[2:0]] <= refill_push_entry;
-        refill_context[refill_tail[2:0]] <= refill_push_context;
-        refill_tail <= refill_tail + 4'd1;
+        refill_entry[refill_tail[REFILL_BITS-1:0]] <= refill_push_entry;
+        refill_context[refill_tail[REFILL_BITS-1:0]] <= refill_push_context;
+        refill_tail <= refill_tail + 1'b1;
       end
       if (ar_take) begin
         ar_half <= !ar_half;
         if (ar_half)
-          ar_pointer <= ar_pointer + 4'd1;
+          ar_pointer <= ar_pointer + 1'b1;
       end
       if (r_done)
-        r_pointer <= r_pointer + 4'd1;
+        r_pointer <= r_pointer + 1'b1;
       if (merge_take)
-        merge_pointer <= merge_pointer + 4'd1;
+        merge_pointer <= merge_pointer + 1'b1;
     end
   end
 

@@ -90,6 +90,8 @@ module pce_ingress
   logic                    discard_next;
 
   logic                    header_in_line;
+  logic                    header_left;
+  logic                    burst_open_next;
   logic                    header_fresh;
   logic                    line_shift;
   logic                    head_room;
@@ -189,6 +191,10 @@ module pce_ingress
   assign skid_valid_next = skid_valid ? !edge_free : skid_load;
   assign edge_reset = reset || link_reset;
 
+  // a burst in progress after this cycle keeps the port open, so clearing ingress_enable takes effect at the
+  // next burst boundary
+  assign burst_open_next = accept ? !ing_last : (position != 8'd0);
+
   // the gates open on registered state alone, because ing_valid arrives too late and the line shift too
   // deep for an early-clocked ICG, so a register may load a beat that was not offered while its valid
   // flag drops, and the edge register holds through a select when it is not free
@@ -203,7 +209,7 @@ module pce_ingress
     end else begin
       edge_valid <= edge_load || (edge_valid && !edge_take);
       skid_valid <= skid_valid_next;
-      ing_ready <= discard_next || (ingress_enable && !skid_valid_next);
+      ing_ready <= discard_next || ((ingress_enable || burst_open_next) && !skid_valid_next);
     end
   end
 
@@ -288,7 +294,9 @@ module pce_ingress
   assign header_context = decided ? decided_context : decision_context;
   assign header_drop = decided ? decided_drop : decision_drop;
   assign line_shift = head_room && !header_stall;
-  assign edge_blocked = edge_first && header_in_line;
+  // a header waits at the tag compare until the header ahead of it has left the line and the directory has
+  // written a new stripe's tag, which lands a cycle after the decision
+  assign edge_blocked = edge_first && (header_in_line || header_left);
   assign edge_take = line_shift && edge_valid && !edge_blocked;
   assign head_synthetic = head_valid && head_done && head_fill;
 
@@ -298,8 +306,10 @@ module pce_ingress
       line2_valid <= 1'b0;
       line3_valid <= 1'b0;
       header_fresh <= 1'b0;
+      header_left <= 1'b0;
       decided <= 1'b0;
     end else begin
+      header_left <= line_shift && line3_valid && line3_first;
       if (line_shift)
         decided <= 1'b0;
       else if (decision_done)
