@@ -79,6 +79,7 @@ module pce_refill
   logic                    head_load;
   logic                    head_source;
   logic                    edge_full_last;
+  logic                    head_stalled;
   logic                    write_wanted;
   logic                    read_wanted;
   logic                    last_write;
@@ -162,8 +163,10 @@ module pce_refill
   // edge skid, the staging buffer behind it and the merge head
   // the staging macro is driven from registered state only, so the merge grant never reaches its enables;
   // a read beat stays on the macro output until the head takes it
+  // an empty macro takes a beat only after the head stalled, because the edge also stays full behind the macro's
+  // own write, read and hold, and with R data streaming that alone would keep every beat on the slow path
   assign write_wanted = (edge_count != 2'd0) && (stage_count != 7'd64)
-                        && ((stage_count != 7'd0) || (edge_count == 2'd2 && edge_full_last));
+                        && ((stage_count != 7'd0) || (edge_count == 2'd2 && edge_full_last && head_stalled));
   assign read_wanted = (stage_count != 7'd0);
   assign stage_write = !stage_holding && write_wanted && (!read_wanted || !last_write);
   assign stage_read = !stage_holding && read_wanted && !stage_write;
@@ -195,6 +198,7 @@ module pce_refill
       stage_read_pointer <= '0;
       stage_holding <= 1'b0;
       edge_full_last <= 1'b0;
+      head_stalled <= 1'b0;
       last_write <= 1'b0;
       head_beat <= 7'd127;
       head_context <= '0;
@@ -212,6 +216,7 @@ module pce_refill
       else if (stage_to_head)
         stage_holding <= 1'b0;
       edge_full_last <= (edge_count == 2'd2);
+      head_stalled <= head_valid && !head_granted;
       if (stage_write || stage_read)
         last_write <= stage_write;
       if (head_load) begin
