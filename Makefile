@@ -39,11 +39,17 @@ KIT_SOURCES := flow/kit.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)
 
 SIGNOFF_OUT := $(abspath build/signoff)
 
-# ci: bench and mutants on the rtl, the flow through placement, the early sign-off and the floorplan check
-test: bench mutants place early check-floorplan
+# ci: bench and mutants on the rtl, the bench's added runs at the other bank counts, the flow through placement,
+# the early sign-off and the floorplan check
+test: bench bench-banks mutants place early check-floorplan
 
 bench:
 	signoff run signoff/pce.toml --only lock,design,bench,coverage -j 8 --out $(SIGNOFF_OUT)/bench
+
+# the fault runs at NUM_BANKS 3 and 5, which the sign-off bench (at 4) cannot build
+.PHONY: bench-banks
+bench-banks:
+	@$(call check_run,bench-banks,checks/bench_banks.sh)
 
 mutants:
 	signoff run signoff/pce.toml --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

@@ -64,6 +64,7 @@ CASES := tests/cases
 
 SELFTESTS := floorplan floorplan-missing targets targets-missing four-state four-state-missing four-state-no-simulator
 SELFTESTS += latency spill-rate spill-rate-no-simulator scan-shift scan-shift-missing scan-shift-unmodeled
+SELFTESTS += bench-banks bench-banks-no-simulator
 
 floorplan_run := checks/floorplan.tcl $(CASES)/floorplan_bad.def $(CASES)/floorplan_bad.def
 floorplan_fault := ^pce-own-floorplan .*utilization.*cells inside macro halos.*pins on the wrong side.*macro placement errors.*scan chain errors
@@ -96,6 +97,11 @@ scan-shift-missing_run := checks/scan_shift.sh $(CASES)/missing.odb
 scan-shift-missing_fault := ^pce-own-scan-shift  cannot run
 scan-shift-unmodeled_run := checks/scan_shift.sh $(CASES)/scan_unmodeled_cell.v
 scan-shift-unmodeled_fault := ^pce-own-scan-shift  no model for cell ICGx9_ASAP7_75t_SL$$
+
+bench-banks_run := checks/bench_banks.sh $(CASES)/hazard_merge_space_pce_hazard.sv
+bench-banks_fault := ^pce-own-bench-banks  1 of 12 runs fail, run read_error_slots at NUM_BANKS 5: .*drn_err
+bench-banks-no-simulator_run := env PATH=$(SELFTEST)/bin checks/bench_banks.sh
+bench-banks-no-simulator_fault := ^pce-own-bench-banks  cannot run. verilator not found
 
 expect_failure = { CHECK_WORK=$(SELFTEST)/$(1) timeout $(CHECK_TIMEOUT) $(2) > $(SELFTEST)/$(1).log 2>&1; status=$$?; \
 	line=$$(grep -m1 -E '$(3)' $(SELFTEST)/$(1).log); \
