@@ -436,9 +436,9 @@ and, for the routed block, run 027 (``runs/027_built_tree_signoff.rst``).
 ECO 1 review
 ------------
 
-The change that adds ``DRAIN_COUNT`` (the interface specification, Drained-stripe count) and the ECO method
-(the plan, Flow, ECO 1) were read against the requirements by an engineer who had no part in them, with the
-RTL patch, the stage script, the cone extraction and the sign-off configuration. The patched ring node was
+The change that adds ``DRAIN_COUNT`` and the ECO method (the plan, Flow, ECO 1, which defers the change)
+were read against the requirements by an engineer who had no part in them, with the RTL patch, the stage
+script, the cone extraction and the sign-off configuration. The patched ring node was
 simulated alone in Icarus, the patched bench was run in Verilator on the ring, core_reset, ring_reset and
 errors runs, and the cone extraction was run on the synthesized netlists. The OpenROAD stage itself was
 read, not run. The ECO stage has since run to its global route and its route (run 030), but the ECO block

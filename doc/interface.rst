@@ -395,8 +395,9 @@ each valid and its payload unchanged until the handshake, and follows the AXI4 r
 data (no interleaving, W bursts in AW order). The address of a burst is presented no later than its first
 W beat. ``axi_bready`` and ``axi_rready`` can be low for any number of cycles. The ID inputs and
 ``axi_rlast`` are not used. Each B response belongs to the oldest write burst without one, and each R beat
-to the oldest read burst with beats owed, counted 64 to a burst. The number of bursts in flight is limited
-only by the slave through ``axi_awready`` and ``axi_arready``.
+to the oldest read burst with beats owed, counted 64 to a burst. At most 16 write bursts (eight spills)
+await their B responses, and at most 4B read bursts (two for each context, 16 at B = 4) are in flight.
+Within those limits only the slave limits them, through ``axi_awready`` and ``axi_arready``.
 
 Each directory entry ``e`` (0 to 31) owns a 4 KB slot in DRAM. ``DRAM_BASE`` is 128 KB aligned, so beat
 ``b`` (0 to 127) of the slot of entry ``e`` is at byte address
@@ -405,7 +406,7 @@ Each directory entry ``e`` (0 to 31) owns a 4 KB slot in DRAM. ``DRAM_BASE`` is 
 
 A spill writes a slot as two bursts, beats 0 to 63 at offset 0 and beats 64 to 127 at offset 2048, in
 that order, with ``axi_wstrb`` all ones. A refill reads it with two bursts at the same addresses, in the
-same order. The engine keeps these rules on a slot:
+same order, one right after the other. The engine keeps these rules on a slot:
 
 * A slot is read only after the B responses of both bursts of its last spill have been received.
 * A slot is written only when no R beat of a read of it is owed.
@@ -468,12 +469,26 @@ requests to other nodes, words of kind ``2'b00`` and every response. A request t
 from the ring. Its response is sent in the first cycle, once it is ready, in which no word is being
 forwarded. The node is pending from the cycle a request is consumed until its response leaves. A second
 request to this node arriving while one is pending is answered one cycle later, in the slot that it freed,
-with status 1.
+with status 1. A busy answer takes the slot that its request freed ahead of a pending response.
 
-A register access crosses into the core domain through a four-phase handshake. The response waits until the
-handshake has returned to idle. When the ring carries no other traffic, it leaves on ``ring_out`` at most
-16 ``ring_clk`` cycles after the request was on ``ring_in``, and at most 24 cycles for the first request
-after a ring reset.
+A register access crosses into the core domain through a four-phase handshake, whose steps are counted in
+both clocks. The response waits until the handshake has returned to idle. When the ring carries no other
+traffic, the response leaves on ``ring_out`` within the bounds below, counted from the cycle in which the
+request was on ``ring_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - request
+     - ``clk`` cycles
+     - plus ``ring_clk`` cycles
+   * - any
+     - 11
+     - 12
+   * - the first after a ring reset
+     - 15
+     - 17
 
 Registers
 ---------
@@ -536,12 +551,6 @@ leaves them.
      - RO
      - 0
      - [e] directory entry e is in use
-   * - ``0x009``
-     - ``DRAIN_COUNT`` (ECO 1 build only)
-     - RO, a write clears
-     - 0
-     - [15:0] stripes drained, and [31:16] the stripes among them drained with ``drn_err`` high. Each half
-       saturates at ``0xFFFF``. See `Drained-stripe count`_
    * - ``0x020`` + s
      - ``DRAIN_SEQ[s]``
      - RW
@@ -558,31 +567,6 @@ does nothing and returns status 0 with data 0. Any other address returns status 
 written only while ``ENTRY_VALID`` is zero, because a slot moved under a spilled stripe loses its parity.
 Clearing ``ingress_enable`` takes effect at the next burst boundary, so the burst in progress completes.
 
-Drained-stripe count
-~~~~~~~~~~~~~~~~~~~~
-
-``DRAIN_COUNT`` exists only in the ECO 1 build (release 1.3), which adds it to the routed block of release
-1.2. In release 1.2 an access to ``0x009`` returns status 2, as any other address outside the map does.
-
-A stripe is drained when the last beat of its chunk is taken, with ``drn_valid``, ``drn_ready`` and
-``drn_last`` high at a rising edge of ``clk``. It is counted in the following ``clk`` cycle. Bits [15:0]
-count every drained stripe, and bits [31:16] count those whose last beat was taken with ``drn_err`` high,
-that is stripes poisoned by burst length, by an AXI error response or by an abort. Each half stops at
-``0xFFFF`` on its own. A write of any data clears both halves and returns status 0.
-
-An access takes effect at one ``clk`` edge of the core side. A stripe
-counted at the edge of a clearing write is the first of the new count, so the register then holds 1 in
-[15:0], and 1 in [31:16] as well if ``drn_err`` was high. A read returns the value held before its edge, so
-a stripe counted at that edge shows only in the next read. Seen from the ports, a stripe whose last beat is
-taken before the request is on ``ring_in`` is in the value read or cleared, one taken after the response
-has left ``ring_out`` is not, and one taken in between can fall either way.
-
-The register is in the core domain. A core reset clears it, and a ring reset leaves it. A chunk that ends
-while the core is held in reset is not counted. A request sent in the first ``ring_clk`` cycle after a core
-reset ends is answered as any request then is (status 3 until the core is ready, see Resets), and the first
-read served returns the stripes drained since that reset. A read sent in the first cycle after a ring reset
-ends returns the count that the ring reset left, together with the stripes drained since.
-
 Operation
 ---------
 
@@ -592,7 +576,9 @@ Stripes and streams
 A stripe is named by its 16-bit stripe ID and belongs to write stream ``ing_stripe[15:11]``. It is open
 from the acceptance of its first chunk until its drain ends, and it holds one directory entry for that
 time. The first chunk fixes the stripe's sequence number. A new stripe takes the lowest-numbered free
-entry. The write path must give each open stripe of a stream its own sequence number.
+entry when its first chunk is accepted, which can be long after its beat 0 is taken. Until then
+``STATUS[5:0]`` counts that entry as free. The write path must give each open stripe of a stream its own
+sequence number.
 
 A chunk with an index of 0 to 30 is accepted when its stripe is open with the same sequence number and
 the chunk is not yet in the stripe's bitmap. It is also accepted when its stripe is not open, once a
@@ -629,13 +615,13 @@ Close and drain
 ~~~~~~~~~~~~~~~
 
 A stripe closes when all 31 chunks have been accepted and every write, refill and merge of it has landed.
-Closed stripes of one stream drain in sequence order. The stripe due in stream s is the one whose
-sequence number equals ``DRAIN_SEQ[s]``. When its drain ends, ``DRAIN_SEQ[s]`` increments (modulo
-32768) and the entry is freed. The drain ends when the last row has been read into the drain's output
-buffer, which can be up to five beats before the port takes beat 127 while ``drn_ready`` is low, so a
-ring read can see the new ``DRAIN_SEQ`` and the next stripe of the stream can open before then. The
-entry is free at most 8 cycles after the last drain beat is taken. A closed stripe that is not due waits, and can be evicted to DRAM while it waits. The order of
-drains between streams is free.
+Closed stripes of one stream drain in sequence order. The stripe due in stream s is the one whose sequence
+number equals ``DRAIN_SEQ[s]``. When its drain ends, ``DRAIN_SEQ[s]`` increments (modulo 32768) and the
+entry is freed. The drain ends when the last row has been read into the drain's output buffer. While
+``drn_ready`` is low that can be up to six beats before the port takes beat 127, so a ring read can see the
+new ``DRAIN_SEQ`` and the next stripe of the stream can open before then. The entry is free at most 8 cycles
+after the last drain beat is taken. A closed stripe that is not due waits, and can be evicted to DRAM while
+it waits. The order of drains between streams is free.
 
 With no other traffic and ``drn_ready`` high, the first beat of a due stripe is offered at most 32 cycles
 after the last beat of its last chunk is accepted when its parity is on chip. When the parity is in DRAM
@@ -649,47 +635,63 @@ Rejected chunks
 
 A chunk with an index of 31, a chunk already in its open stripe's bitmap, and a chunk whose sequence number
 differs from its open stripe's are rejected. Every beat of the burst is taken and dropped up to
-``ing_last``, whatever the burst length. ``ERR_FLAGS[0]`` is set and ``ERR_COUNT`` increments. The open
-stripe, if any, is not changed. A chunk with index 31 is rejected without waiting for a directory entry.
+``ing_last``, whatever the burst length. ``ERR_FLAGS[0]`` is set and ``ERR_COUNT`` increments within 64
+``clk`` cycles after the later of two events: the last beat of the burst is taken, and every beat taken
+ahead of the burst has been written into its parity bank or dropped. The zero data that completes a short
+burst counts as taken with that burst. The open stripe, if any, is not changed. A chunk with index 31 is
+rejected without waiting for a directory entry.
 
 Burst length
 ~~~~~~~~~~~~
 
-A burst with ``ing_last`` on beat k below 127 is short. Its beats 0 to k are accumulated and the rest of
-the chunk counts as zero. ``ing_ready`` stays low while the engine completes the context with zero data.
-A burst with ``ing_last`` low on beat 127 is long. Its beats from 128 up to ``ing_last`` are taken and
-dropped. In both cases the chunk is entered in the bitmap, the stripe is poisoned and ``ERR_FLAGS[1]`` is
-set. ``ERR_COUNT`` does not change. A poisoned stripe drains in its turn with ``drn_err`` high on every
-beat and with data defined as for any other stripe, with the short chunk's missing beats taken as zero.
+A burst with ``ing_last`` on beat k below 127 is short. Its beats 0 to k are accumulated and the rest of the
+chunk counts as zero. The ingress takes at most five beats of the next burst, which wait while the engine
+completes the context with zero data. A burst with ``ing_last`` low on beat 127 is long. Its beats from 128
+up to ``ing_last`` are taken and dropped.
+
+In both cases the chunk is entered in the bitmap, the stripe is poisoned and ``ERR_FLAGS[1]`` is set.
+``ERR_COUNT`` does not change. ``ERR_FLAGS[1]`` is set within 64 ``clk`` cycles after the latest of three
+events: the last beat of the burst is taken, the chunk has its directory entry and context, and every beat
+taken ahead of the burst's last beat has been written or dropped, counted as under Rejected chunks. A
+poisoned stripe drains in its turn with ``drn_err`` high on every beat and with data defined as for any
+other stripe, with the short chunk's missing beats taken as zero.
 
 AXI error responses
 ~~~~~~~~~~~~~~~~~~~
 
 An ``axi_bresp`` or ``axi_rresp`` other than OKAY poisons the stripe held by the entry whose slot the burst
-addressed and sets ``ERR_FLAGS[2]``. A read burst is taken in full whatever its responses. The stripe
-drains in its turn with ``drn_err`` high and with data that is not specified.
+addressed and sets ``ERR_FLAGS[2]``. ``ERR_FLAGS[2]`` is set within 8 ``clk`` cycles after an R beat
+with an error response is taken, and after the second B response of a spill in which either response was
+an error. A read burst is taken in full whatever its responses. The stripe drains in its turn with
+``drn_err`` high and with data that is not specified.
 
 Directory full
 ~~~~~~~~~~~~~~
 
 When a new stripe finds no free entry, ``ing_ready`` stays low and ``STATUS[8]`` is set until an entry is
 freed by a drain or an abort. Beats of the burst already accepted are kept, and the burst then continues.
-The write path should open a new stripe only when ``STATUS[5:0]`` shows a free entry, and must open the
-stripes of one stream in sequence order. It must not rely on a held burst being passed by later bursts,
-because a held burst stops the ingress. A stream that opens a later stripe ahead of its due one can take
-the last entry that the due stripe needs, and then the stream never drains.
+The write path should open a new stripe only when ``STATUS[5:0]`` shows more free entries than the new
+stripes that it has sent and that ``ENTRY_VALID`` does not show yet, and it must open the stripes of one
+stream in sequence order. It must not rely on a held burst being passed by later bursts, because a held
+burst stops the ingress. A stream that opens a later stripe ahead of its due one can take the last entry
+that the due stripe needs, and then the stream never drains.
 
 Abort
 ~~~~~
 
 A write of e to ``ABORT`` aborts entry e if it is in use and its drain has not started. Otherwise it does
-nothing. The abort waits until every accumulation, spill, refill and merge of the entry has landed. The
-stripe then drains out of turn with ``drn_err`` high on every beat, ``ERR_FLAGS[3]`` is set, and the entry
-is freed. The drained data is not specified. If the stripe's sequence number equals ``DRAIN_SEQ`` of its
-stream, ``DRAIN_SEQ`` increments, so the stream goes on with the next stripe. A chunk of the aborted stripe
-whose first beat is accepted after the write's response left the node is rejected until the entry is freed.
-A stream whose due stripe was never opened, or was aborted before it was due, is moved on by writing its
-``DRAIN_SEQ`` past that sequence number.
+nothing. A drain starts when the engine begins to read the stripe's parity out for the drain port, after
+any refill of it from DRAM, so a stripe whose refill for its drain is in flight can still be aborted.
+
+The abort waits until every accumulation, spill, refill and merge of the entry has landed. The stripe then
+drains out of turn with ``drn_err`` high on every beat, ``ERR_FLAGS[3]`` is set, and the entry is freed.
+The drained data is not specified. A chunk of the aborted stripe whose first beat is accepted after the
+write's response left the node is rejected until the entry is freed.
+
+If the stripe is due when its aborted drain starts, or a ``DRAIN_SEQ`` write during that drain makes it
+due, ``DRAIN_SEQ`` increments when the drain ends, so the stream goes on with the next stripe. Otherwise,
+once ``ENTRY_VALID`` shows the entry free, software writes ``DRAIN_SEQ`` past that sequence number if
+``DRAIN_SEQ`` still equals it. A stream whose due stripe was never opened is moved on in the same way.
 
 Summary
 ~~~~~~~
@@ -776,14 +778,20 @@ Where two requests meet on one stripe, context, row, entry, slot or port, the ou
    * - a chunk of a stripe that is closed or draining
      - rejected as a duplicate
    * - a chunk of a stripe whose entry is being freed after its drain
-     - either rejected as a duplicate or opens a new stripe, depending on the cycle
+     - either rejected as a duplicate or opens a new stripe, depending on the cycle in which the engine
+       decides on the chunk, three or more cycles after its beat 0 is taken
    * - a new stripe and an entry being freed
      - the new stripe waits or takes the freed entry, depending on the cycle
-   * - an abort and a chunk of that stripe accepted before the write's response
-     - the chunk is either accumulated before the drain or rejected
+   * - an abort and a chunk of that stripe
+     - a chunk that the engine decided on before the abort took effect is accumulated. This holds for every
+       chunk whose sixth beat was taken before the request was on ``ring_in``. A chunk decided later is
+       rejected
    * - a ``DRAIN_SEQ[s]`` write and a drain of stream s
      - either order, and a drain that the write makes due may start before the write's response has left
        the node
+   * - the closing chunk of a stripe, and the end of a drain or a ``DRAIN_SEQ[s]`` write that makes the
+       stripe due, in one cycle
+     - the stripe drains in its turn, as any due stripe does
    * - a ring access and the start of a core reset
      - the access is done or answered with status 3, and the reset clears the registers in either case. A
        request that reaches the node 4 or more ``ring_clk`` cycles after the core entered reset, while the
@@ -886,10 +894,10 @@ transfers it owes them:
 
 The core stays in reset after ``rst_n`` rises until the link owes nothing and a cut drain chunk is
 finished. It leaves reset at the later of the edge given above and the fourth edge after the last owed
-transfer. A ring request answered during this time gets status 3. The ring node learns of the core reset
-through a synchronizer, so a request can also get status 3 for up to 10 ``ring_clk`` cycles after the
-core has left reset. The same holds after a link reset, whose end reaches the node through the same
-synchronizer.
+transfer. A ring request answered during this time gets status 3. The core serves the ring only some
+cycles after it has left reset, and the ring node learns of that through a synchronizer, so a request can
+also get status 3 after the core has left reset, for up to 32 ``clk`` cycles plus 3 ``ring_clk`` cycles.
+The same holds after a link reset, whose end reaches the node through the same synchronizer.
 
 Once the core has left reset, and if the host was in a burst when the reset came, ``ing_ready`` rises and
 the beats up to and including ``ing_last`` are taken and dropped with no flag set. This discard runs
@@ -925,12 +933,12 @@ Throughput
 ----------
 
 The throughput figures are measured by the testbench with a DRAM model that holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` high, offers the first R beat of a burst 100 cycles after its AR
-handshake (or after the previous burst's last R beat, if later) and the B response 100 cycles after the
-burst's last W beat, and returns one beat per cycle. ``ing_valid`` and ``drn_ready`` are held high, and
-every stream's ``DRAIN_SEQ`` starts at the sequence number of its first stripe. A figure is
-``floor(1000 * A / C)``, where C is the number of ``clk`` cycles in the window, both ends
-included, and A the number of ingress beats accepted in it.
+``axi_wready`` and ``axi_arready`` high, offers the first R beat of a burst at the later of 100 cycles
+after its AR handshake and the cycle after the previous burst's last R beat, offers the B response 100
+cycles after the burst's last W beat, and returns one beat per cycle. ``ing_valid`` and ``drn_ready`` are
+held high, and every stream's ``DRAIN_SEQ`` starts at the sequence number of its first stripe. A figure is
+``floor(1000 * A / C)``, where C is the number of ``clk`` cycles in the window, both ends included, and A
+the number of ingress beats accepted in it.
 
 .. list-table::
    :header-rows: 1
@@ -955,8 +963,7 @@ included, and A the number of ingress beats accepted in it.
 
 The hit workload uses at most 2B - 2 streams so that each stream's next stripe finds a free context while
 the previous one drains. The spill figure covers no stripe close, because a full stripe in each of 32
-streams (126,976 beats) does not fit the testbench's time budget. At other bank counts the spill target
-scales with B/4.
+streams (126,976 beats) does not fit the testbench's time budget.
 
 The spill-rate check (``checks/spill_rate.sh``) covers the closes. It runs the spill workload with the same
 DRAM model, drivers and reference model for 64 rounds, which are two whole stripes and the first two
@@ -966,3 +973,32 @@ cycle in which the last beat of chunk 2047 is taken (A = 253,952). The window ho
 stream, among them the close and drain of its stripes 0 and 1 and the opening of its stripes 1 and 2.
 Stripes 0 and 1 of every stream (64 in all) must have drained within the window, and the goal is 700 at
 B = 4.
+
+The goals hold at B = 4, the block as built. With the spill goals scaled by B/4 and the hit goal the same
+at every count, the design falls short of the hit goal at B = 3 and of both spill goals at B = 5. The testbench gives these figures
+with the same workloads and DRAM model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - figure
+     - B = 3
+     - goal at B = 3
+     - B = 5
+     - goal at B = 5
+   * - ``hit_beats_per_kcycle``
+     - 998
+     - 1000
+     - 1000
+     - 1000
+   * - ``spill_beats_per_kcycle``
+     - 748
+     - 525
+     - 831
+     - 875
+   * - ``spill_stripe_beats_per_kcycle``
+     - 731
+     - 525
+     - 863
+     - 875

@@ -354,12 +354,12 @@ Findings and decisions
   being written.
 * A stripe aborted before it is due drains out of turn and leaves a gap in its stream. When the stream
   reaches that sequence number, no entry holds it and the stream stops until software writes
-  ``DRAIN_SEQ`` past it. The Goshawk-PCE interface (Abort) states this for a due stripe that was never
-  opened, and it must state it for an aborted one as well.
+  ``DRAIN_SEQ`` past it, as the Goshawk-PCE interface (Abort) states for an aborted stripe and for a due
+  stripe that was never opened.
 * The write path must open the stripes of one stream in sequence order when the stream can hold all the
   entries. Otherwise a full directory of later sequence numbers waits for an earlier one that cannot get
   an entry, and an abort can free an entry only by losing a later stripe. The model assumes this rule,
-  which the Goshawk-PCE interface (Directory full) does not state.
+  which the Goshawk-PCE interface (Directory full) states.
 * The swap token can hold a miss's ingress while an earlier drain refill waits for its R data, because
   the drain refill holds the token until its last swap. This is correct, but each such meeting costs up
   to one DRAM read latency of ingress.
@@ -380,7 +380,7 @@ What the models leave out
 -------------------------
 
 The protocol model leaves out least-recently-written order, more than one stream, sequence number wrap,
-rejected chunks, long bursts, AXI error responses, the hazard tracker's capacity of 16, the depth of both
+rejected chunks, long bursts, AXI error responses, the capacity of the hazard tracker, the depth of both
 staging buffers, the link reset and the timing of ring accesses. Its second configuration also leaves out
 the core reset, the abort and early ``ing_last``. Each bank access is one step, so the order in which swap
 reads of one victim leave different banks is not covered by either model. The pipeline model has one

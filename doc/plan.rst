@@ -58,7 +58,8 @@ Units
        15-bit sequence number per entry), LRU order of the hot contexts, pre-chosen victim, swap order
      - west of centre
    * - ``pce_hazard``
-     - 16-entry tracker of spills, refills and merges in flight, keyed by directory entry
+     - tracker of spills, refills and merges in flight, keyed by directory entry: eight spill records and a
+       refill record per context, rounded up to a power of two (8 at B = 3 and 4, 16 at B = 5)
      - centre
    * - ``pce_bank`` (B copies)
      - bank scheduler, read-XOR-write pipeline with same-row forwarding, two 256x128 macros
@@ -71,7 +72,7 @@ Units
        edge
      - south, east of centre
    * - ``pce_drain``
-     - per-stream next drain sequence, read-out order, drain edge register
+     - per-stream next drain sequence, read-out order, read-out buffer of five beats, drain edge register
      - east
    * - ``pce_ring_node``
      - ring protocol on ``ring_clk``, handshake crossing, register file on ``clk``
@@ -202,26 +203,39 @@ A beat that meets no bank conflict is in cycle 7 when the macro samples its writ
 the edge that loaded it into the ingress register. That is exactly the limit of eight cycles, with no
 stage to spare, and the latency check measures it on every build.
 
+A header is held at the tag compare while the header ahead of it is in the lookup line and for one cycle
+after it has left. The directory writes a new stripe's tag and valid bit in the cycle after its decision,
+and the compare of the next header must see them, or a short burst that opens a stripe would let the next
+chunk of that stripe open a second entry.
+
 Throughput
 ~~~~~~~~~~
 
 On hits each bank receives one beat every B cycles and spends two accesses on it, so 1 - 2/B of its slots
 remain for drain reads (half at B = 4, a third at B = 3). A drain at one beat per cycle needs 1/B of each
-bank, which still fits at B = 3 with no scheduling loss. The hit workload interleaves at most 2B - 2
-streams, so that the next stripe of a stream always finds a free context while the previous one drains.
+bank, so the slots suffice at every count. The hit workload interleaves at most 2B - 2 streams, so that the
+next stripe of a stream always finds a free context while the previous one drains. At B = 3 the hit rate
+still falls short of one beat per cycle. A chunk in context 0 that follows one in context 3 starts on the
+bank that beat 126 of the earlier chunk writes two cycles before, so it waits one cycle in each round of
+the four streams.
 
 With 32 streams interleaved at 4 KB every chunk misses and costs 128 swaps and 128 merges, 512 bank
-accesses in all. The banks then bound the rate at B/4 beats per cycle, and the target of 0.7 B/4 leaves
-30 % for scheduling losses. DRAM carries 128 beats each way per chunk, 0.7 beats per cycle on each channel
-at the target against one beat per cycle (35.2 GB/s) available.
+accesses in all. The banks then bound the rate at B/4 beats per cycle, and the target of 0.7 at B = 4
+leaves 30 % for scheduling losses. DRAM carries 128 beats each way per chunk, 0.7 beats per cycle on each
+channel at the target against one beat per cycle (35.2 GB/s) available.
+
+At B = 5 the scheduling losses are larger, and the design falls short of 0.7 B/4 (the Goshawk-PCE
+interface, Throughput, gives the figures), because a swap waits for its bank behind a merge one cycle in six.
 
 A single-port staging macro that holds data costs a write and a read per beat and passes at most half a
 beat per cycle. Three rules keep the staging macros out of the steady flow. A beat is written to a staging
 macro only when its consumer stalls, and the bypass resumes only after the macro has emptied. The
 alternation of merge and ingress operations in each bank lets refill data at the target rate pass without
 waiting. A two-beat flop skid at each AXI data port absorbs a single-cycle stall. Refill reads are issued
-ahead of need up to the hazard tracker's 16 entries, with ``axi_rready`` low when the read staging macro
-is full. At 0.7 beats per cycle a DRAM latency of 100 cycles needs only 70 beats in flight, so one refill
+ahead of need up to the hazard tracker's refill records, with ``axi_rready`` low when the read staging
+macro is full. A record is freed once the last R beat of its refill has come and its merge has started.
+Every record holds a context whose refill is pending, so with one record per context the records never
+run out. At 0.7 beats per cycle a DRAM latency of 100 cycles needs only 70 beats in flight, so one refill
 issued ahead covers it.
 
 Clocks and resets
@@ -1041,11 +1055,16 @@ above.
      - 257.2
 
 At B = 5 the row leaves about 7 um of the 264 um core width, and at B = 3 the south region below the
-row is 85 um tall against the 46.8 um staging macros, so every count fits. B = 4 is chosen. It gives
-exactly the 11 macros of the estimate, and its 51,197 synthesized cells are the nearest to 48,000 of the
-counts with that macro number, 7 % above it before scan and placement buffering. B = 3 would come nearer
-in cells (47,727) but with 9 macros and three quarters of the spill bandwidth. The spill throughput bound
-scales as B/4 (0.75, 1.0 and 1.25 beats per cycle, capped at one by the ingress).
+row is 85 um tall against the 46.8 um staging macros, so every count fits an outline sized for it. B = 4
+is chosen. It gives exactly the 11 macros of the estimate, and its 51,197 synthesized cells are the nearest
+to 48,000 of the counts with that macro number, 7 % above it before scan and placement buffering. B = 3
+would come nearer in cells (47,727) but with 9 macros and three quarters of the spill bandwidth. The banks
+bound the spill rate at B/4 beats per cycle (0.75, 1.0 and 1.25, capped at one by the ingress), and B = 3
+and 4 reach 0.7 of their bound, B = 5 not (Throughput).
+
+The outline was frozen for B = 4, so only B = 4 is built to GDS. At B = 5 the bank row, 257.3 um at the
+built pitch, does not fit the 247.7 um core and the floorplan stops. At B = 3 the tree stage stops,
+because it needs eight bank macros. The RTL and the testbench run at all three counts.
 
 Size
 ~~~~
@@ -1179,50 +1198,19 @@ floorplan script finds macros by master name and places them from the rules abov
 ECO 1
 ~~~~~
 
-``DRAIN_COUNT`` (see the interface specification, Registers) is added after release 1.2 as a functional
-ECO on its routed block, without a new floorplan, placement or tree. ``rtl/`` and ``tb/`` keep the frozen
-design. The RTL, testbench and reference model changes are patches in ``eco/``, which make applies to a
-copy under ``build/pce_eco1/src``, and ``make signoff`` still builds release 1.2 first.
+ECO 1 adds a ``DRAIN_COUNT`` register of drained stripes at ``0x009``. It is deferred, and no build of the
+block has it. Its patches in ``eco/``, its stage scripts (``flow/eco1*``), its sign-off configuration
+(``signoff/pce_eco1.toml``) and its saturation check (``checks/drain_saturation.sh``) stay in the tree,
+outside ``make signoff`` and CI, and run at commit 3787405.
 
-The counter's registers take ``clk`` without a clock gate, their enable being data, so that the ECO adds
-only 32 clock sinks (about 0.3 % of those of ``clk``) and no cell to the distribution. The drained stripe
-is registered beside the drain port and counted one cycle later, because ``drn_ready`` arrives 410 ps into
-the cycle and the ready paths are the block's tightest (see Port budgets).
-
-The ECO stage (``flow/eco1.tcl``) starts from release 1.2's ``6_final.odb``:
-
-#. The patched RTL is synthesized by the release's own script. Synthesis maps the whole netlist anew, so
-   gate and net names, and the structure far from the change, differ from the frozen netlist.
-#. The changed registers are found on generic netlists of both RTLs, taken before technology mapping,
-   where structure moves only where the RTL changes. Each register input is hashed by structure down to
-   registers, ports and macro pins, which keep their names, with like pins of a gate taken in sorted order.
-   A register counts as changed where its generic hash differs, and its mapped cone is taken only where
-   the mapped hash differs as well.
-#. The cones of the changed and added registers are copied from the patched netlist into the database,
-   down to the nets whose structure the frozen netlist has and whose driver the database still holds.
-   Synthesis buffers are left out. An input port is read after its own buffer.
-#. The changed registers are moved to their new cones, and the gates left without a load are removed, back
-   from the old cones.
-#. New cells are placed at the mean of the cells they read and drive, then spread over bins of 5 um so that
-   no bin's start cells and new cells, each new cell with a free site on either side, fill more than 55 % of
-   its row area; a cell that must leave its own bin takes the nearest bin with room. They are legalized with
-   every start cell locked and a free site on each side of every new cell, as in the release's ECO stage.
-   Without the spreading the patch pulled together into a few bins at 73 to 85 % cell area, where most of the
-   block's bins hold 40 to 55 %, and the detailed route stalled there (run 032).
-#. Each added register becomes a scan flop on the nearest leaf net of its own clock and gate, which is the
-   only clock change, and goes into its chain just ahead of the nearest flop of the same clock, so that
-   chain count and scan ports are kept.
-#. Timing repair (``repair_design``, then setup and hold) runs with every start cell away from the patch
-   held, adds no clock buffer and edits no clock net. A global route of the touched nets is judged for
-   overflow and for the timing of the patch's endpoints before the detailed route. That route takes every
-   signal net again from its guides, untouched clock nets aside, as the release's own ECO stage does,
-   because a route of the touched nets alone stops on a pin without access (DRT-1231) on this block.
-#. The release's own closing rounds follow: flavor swaps in place for setup, slew and hold, then fill, GDS
-   and the hand-off views.
-
-The ECO block has its own sign-off configuration, ``signoff/pce_eco1.toml``, with the locked limits, the
-patched RTL and testbench, the patched netlist as ``files.synth``, and a ``[frozen]`` table against
-release 1.2's database.
+The change is a functional ECO on the routed block of release 1.2, without a new floorplan, placement or
+tree. The Makefile applies the RTL and testbench patches to a copy, which the release's own script
+synthesizes. The changed registers are found by hashing their input cones by structure on generic
+netlists of both RTLs, and their cones are copied from the patched netlist into the routed database. The
+new cells are spread next to the cells they connect to and legalized with every other cell locked, the
+added flops go on nearby leaf nets and into the existing chains, and timing repair holds every cell away
+from the patch. Every signal net is then routed again and the release's closing rounds follow. The
+sign-off configuration holds the result to release 1.2 with a ``[frozen]`` table.
 
 Verification
 ------------
@@ -1250,3 +1238,15 @@ them:
   edge, so at the second edge the port writes zero to stream 0 while the reset clears the others. A core
   reset lasts at least three cycles, because the pin must stay low for four, so the mutant differs only
   after a single-cycle reset.
+
+The reference model keeps two simplifications that the interface specification does not share, and each
+can report an error where the design is right. Neither shows in the runs of the sign-off bench, the fault
+runs or the spill-rate check:
+
+* It gives a new stripe its directory entry when beat 0 is taken, with a margin of 16 cycles for an entry
+  freed just before, whereas the engine takes the entry when the first chunk is accepted, which can be
+  hundreds of cycles later. With 2B + 1 streams over a stripe boundary at an R latency of 2,500 cycles, or
+  with 32 streams and ``drn_ready`` toggling, the model then maps a later stripe to another entry and
+  reports a DRAM slot that holds no partial parity of its stripe.
+* It frees an entry when beat 127 of the drain is taken, whereas the engine frees it at the drain end, up to
+  six beats earlier, so a stripe that waited for a free entry can be reported as taken while none was free.
