@@ -619,21 +619,30 @@ while {[dict exists $successors "scan_in\[$chain\]"]} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # scan_out stays behind its buffers, whose first one moves to the new last flop
+    # scan_out stays behind its buffers, and the first one that serves scan_out alone moves to the new last flop.
+    # A buffer above it can also drive functional loads of the old last flop (a wire buffer of the placement
+    # repair), and moving that one would hand those loads the new flop's output
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set tail_pin NULL
+    set private 1
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
-        set tail_pin [[$driver getInst] findITerm A]
-        set net [$tail_pin getNet]
+        if {$private} {
+            set tail_pin [[$driver getInst] findITerm A]
+            set tail_net [$tail_pin getNet]
+            if {[$tail_net getITermCount] > 2 || [$tail_net getBTermCount] > 0} {
+                set private 0
+            }
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$tail_pin eq "NULL" || $driver eq "NULL" || [$driver getInst] ne [lindex $flops end]} {
         error "scan_out\[$chain\] is not driven through buffers from the last flop of its chain"
     }
-    if {$net ne $previous} {
+    if {$tail_net ne $previous} {
         $tail_pin disconnect
         $tail_pin connect $previous
     }
