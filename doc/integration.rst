@@ -7,22 +7,18 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
-Every figure below names the run in ``runs/`` that made it. Release 1.2 is commit 1fb76f6, built by run 029 with
-one ``make signoff`` from an empty build folder (RTL commit c57636c): the RTL built with a clock distribution of
-its own (an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk`` block), then an ECO stage that resizes
-drivers, splits long data nets with buffers, adds hold delay cells and routes every signal net again without
-any clock edit, and a hold round that swaps cell flavors in place. ``make views`` builds its views. The block
-is 252.018 x 189.000 um, and its views carry the pin geometry to the nanometre. Release 1.2 passes sign-off at
-``pce`` and its release bars. The plan's own ``clk`` insertion and skew targets are missed and listed in
-``signoff/pending``. Release 1.1 (commit 598da1e, runs 014 and 016) had the tree builder's trees, and release
-1.0's views are built from run 008 (flow commit 083634d), which is not signed off. Figures of earlier runs are
-named as such.
-
-The ``DRAIN_COUNT`` register at ``0x009`` (the Goshawk-PCE interface, Drained-stripe count) exists only in
-the ECO 1 build, which ``make signoff`` makes on release 1.2's routed block into ``build/pce_eco1``, with its
-own views in ``build/pce_eco1/views``. That build has no sign-off verdict yet (runs/031), so no release holds
-the register, and in release 1.2 an access to ``0x009`` returns status 2. The ECO keeps every pin, the
-outline and the placement of release 1.2, apart from the cells that ``signoff/pce_eco1.toml`` lists.
+Every figure below names the run in ``runs/`` that made it. These notes describe the block of commit 19fec64,
+built by run 034, whose RTL repairs the faults listed in runs/033. Its flow is that of release 1.2 (commit
+1fb76f6, run 029), with the tree stage's scan fix: the RTL built
+with a clock distribution of its own (an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk``
+block), then an ECO stage that resizes drivers, splits long data nets with buffers, adds hold delay cells
+and routes every signal net again without any clock edit, and a hold round that swaps cell flavors in
+place. ``make views`` builds its views. The block is 252.018 x 189.000 um, and its views carry the pin
+geometry to the nanometre. The block of run 034 has no sign-off verdict in these notes, and every figure
+below that names no later run is release 1.2's. Release 1.2 passes sign-off at ``pce`` and its release bars, and
+misses the plan's own ``clk`` insertion and skew targets, which are listed in ``signoff/pending``. Release 1.1 (commit
+598da1e, runs 014 and 016) had the tree builder's trees, and release 1.0's views are built from run 008
+(flow commit 083634d), which is not signed off. Figures of earlier runs are named as such.
 
 Pins
 ----
@@ -178,65 +174,79 @@ weakly, loads an output more, or takes more of the period than its budget must b
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 16 16 18 18
+   :widths: 34 22 22 22
 
    * - ports
      - clock
      - outside, in (ps)
      - outside, out (ps)
-     - setup slack at SS, in and out (ps)
-     - worst hold slack, SS and FF (ps)
    * - ``ing_*``
      - ``clk``
      - 364 (40 %)
      - 364 (40 %)
-     - +107.6, +214.9
-     - +1.0
    * - ``drn_*``
      - ``clk``
      - 410 (45 %)
      - 410 (45 %)
-     - +26.2, +194.5
-     - +16.7
    * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
      - ``clk``
      - 500 (55 %)
      - 500 (55 %)
-     - +5.3, +55.9
-     - +2.9
    * - ``axi_ar*``, ``axi_r*``
      - ``clk``
      - 500 (55 %)
      - 500 (55 %)
-     - -29.8, +184.0
-     - -0.9
    * - ``ft_in_data``, ``ft_out_data``
      - ``ft_clk``
      - 450
      - 450
-     - +121.9, +30.1
-     - +9.2
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 2500
      - 2500
-     - +1790.9, +2064.5
-     - +12.0
    * - ``scan_in``, ``scan_out``
      - own chain's clock
      - 50 %
      - 50 %
-     - +33.3, +23.1
-     - +1.2
 
-The percentages are of the period of the port's clock, rounded up to a whole picosecond. The scan ports keep half their
-chain's period in the functional mode, where they are idle. In the shift mode every port has half of the
-10 ns shift period outside, and every port path meets setup by more than 4.1 ns.
+The percentages are of the period of the port's clock, rounded up to a whole picosecond. The scan ports keep
+half their chain's period in the functional mode, where they are idle. In the shift mode every port has half
+of the 10 ns shift period outside.
 
-The two port misses of run 007 were both on ``axi_arready``: setup by 29.8 ps on 36 paths into the read
-address registers, and hold by 0.9 ps into ``axi_arvalid_reg`` at FF. Run 008 registers the next read
-request a cycle ahead, as the Goshawk-PCE design review records, and every port path of run 008 meets setup
-and hold in its sign-off.
+The slacks of the port paths in the sign-off report of run 033 are below. That run's sign-off failed on
+equivalence through one gate input inside the block, on no port path (runs/033).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - ports
+     - setup slack at SS, in and out (ps)
+     - worst hold slack, SS and FF (ps)
+   * - ``ing_*``
+     - +109.1, +266.0
+     - +11.7
+   * - ``drn_*``
+     - +18.7, +203.3
+     - +22.2
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - +34.0, +127.9
+     - +6.6
+   * - ``axi_ar*``, ``axi_r*``
+     - +14.8, +206.7
+     - +13.1
+   * - ``ft_in_data``, ``ft_out_data``
+     - +226.4, +172.5
+     - +16.6
+   * - ``ring_in_*``, ``ring_out_*``
+     - +1712.1, +2176.3
+     - +14.1
+   * - ``scan_in``, ``scan_out``
+     - +102.8, +15.6
+     - +16.1
+   * - every port, shift mode
+     - +4062.1, +4288.9
+     - +6.6
 
 The reset pins are asynchronous. Each is bounded by one period of its clock from the pin to the first flop
 of its synchronizer, and none has a hold check.
@@ -293,7 +303,7 @@ Power-on
    reset with the later of ``rst_n`` and ``link_rst_n``, at the edge that the Goshawk-PCE interface gives
    for a reset pin. The feed-through and ring domains leave reset in the same way on their own clocks.
 4. Bring the engine up over the ring as below. Ring requests get status 3 until the core has left reset
-   and for a few ``ring_clk`` cycles after (Goshawk-PCE interface, Core reset alone).
+   and for a short time after (Goshawk-PCE interface, Core reset alone).
 
 Boot sequence
 ~~~~~~~~~~~~~
@@ -309,7 +319,8 @@ the ring:
    used.
 4. Write 1 to ``CONTROL`` (``0x001``) to set ``ingress_enable``.
 
-The write path then opens a new stripe only while ``STATUS`` (``0x002``) shows a free directory entry.
+The write path then opens new stripes by the rule of the Goshawk-PCE interface (Directory full), which
+takes the free entries from ``STATUS`` (``0x002``) and ``ENTRY_VALID`` (``0x008``).
 After a reset of ``rst_n`` or ``link_rst_n`` the same sequence is repeated, because the registers are
 cleared. A ring reset alone leaves them.
 
@@ -338,8 +349,8 @@ at the same x positions, one ``ft_clk`` cycle later. The register stage is 272 f
 in the netlist), clocked by ``ft_clk`` and reset by ``ft_rst_n``. They belong to
 this block. They are in its netlist, its timing models and its scan chain 24, and they meet no other clock.
 
-The neighbours have 450 ps on each side. In run 007 the stage met setup with 121.9 ps left on the inputs
-and 30.1 ps on the outputs at SS, and hold with 9.2 ps at FF.
+The neighbours have 450 ps on each side. The stage's slacks are those of the feed-through row under Port
+budgets.
 
 Chain 24 holds the 272 flops and the two flops of the ``ft_clk`` reset synchronizer, 274 in all, from
 ``scan_in[24]`` to ``scan_out[24]``, and it shifts on ``ft_clk``. During shift ``ft_out_data`` shows the

@@ -361,6 +361,17 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 681 added, 402 removed (ECO)
      - not read
+   * - 033
+     - c59ea39 (trial at 6df2a97)
+     - repaired RTL from an empty build folder to sign-off; SIGNOFF FAIL on equivalence (tree-stage scan
+       re-stitch moved a shared wire buffer). The trial stopped at global route with 40 overflow
+     - +13.2
+     - 0.0
+     - +5.5 (FF)
+     - 0 (trial 40)
+     - 0 (router)
+     - 62,887
+     - 9,435
 
 
 Records
@@ -399,4 +410,5 @@ Records
    030_eco1_trials
    031_release_attempt
    032_eco1_route
+   033_repaired_rtl
    verdicts

@@ -200,3 +200,21 @@ the sign-off command alone (``--only frozen``), which passed with the generated 
 clean ``make signoff`` of release 1.2 and ECO 1 from commit 58faaec, was stopped in release 1.2's own ECO stage
 after 96 minutes, before any sign-off ran, when the ECO 1 stage's detailed route was found to stall
 (runs/031). Neither run gave a verdict, and release 1.2 stays the signed-off release.
+
+Runs 033 and 034 and the repaired RTL
+-------------------------------------
+
+Run 033 is one ``make signoff`` on a fresh clone of commit c59ea39 with an empty build folder, in about 200
+minutes beside other work, and it failed (runs/033):
+
+.. code-block:: text
+
+   make signoff    SIGNOFF FAIL pce (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir;
+                   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each failure comes from one gate input that the tree stage connected to the wrong flop. No ``--release`` run
+followed, and its ``--record`` figures stay in the clone. The own checks passed but for the plan's ``clk``
+targets (insertion 389 ps, skew 91 ps) and the IR report, which had no drop analysis to read.
+
+Run 034 rebuilds from the tree stage at commit 19fec64 on run 033's placement (runs/033). It is not a
+release run, and its verdict is not in these records.
