@@ -17,13 +17,14 @@ iterations:
    Total          5312605       1574652           29.64%             4 / 12 / 40
    Error: groute.tcl, 35 global route left 40 overflow, see .../6_grt_congestion.rpt
 
-Every overflowing gcell lies within 3 um of the lower left corner of ``g_bank[2].u_bank.u_low.u_macro`` (at
-160.758, 103.152 um), and the worst one holds 21 vertical crossings against a capacity of 9. The nets there
-join the cells of the channels on either side of bank 2 at heights of 104 to 117 um (for example a
-``BUFx2`` at 152.8, 104.2 um driving a ``NOR2x1`` at 199.9, 104.2 um), so they pass over the macro on M5 to
-M7 or round its corner, together with the macro's own read data, whose pins start at the bottom of its
-left edge. Global routes of the same tree database with less capacity kept back on M3 (0.15 and 0.20
-instead of 0.25) left 90 and 94 overflow on the same gcells, so the layer adjustment is not the cause. The
+Every overflowing gcell (excerpt in ``runs/033_trial_congestion.txt``) lies within 3 um of the lower left
+corner of ``g_bank[2].u_bank.u_low.u_macro`` (at 160.758, 103.152 um), and the worst one holds 21 vertical
+crossings against a capacity of 9. The nets there join the cells of the channels on either side of bank 2 at
+heights of 104 to 117 um (for example a ``BUFx2`` at 152.8, 104.2 um driving a ``NOR2x1`` at 199.9, 104.2
+um), so they pass over the macro on M5 to M7 or round its corner, together with the macro's own read data,
+whose pins start at the bottom of its left edge. Global routes of the same tree database outside the flow,
+on 2 threads, left 96 overflow with the flow's layer adjustments and 90 and 94 with less capacity kept back
+on M3 (0.15 and 0.20 instead of 0.25), all on the same gcells, so the layer adjustment is not the cause. The
 corner has little spare capacity, and a change of placement decides whether it overflows.
 
 Run 033
@@ -75,5 +76,17 @@ Run 034
 Run 034 is ``make signoff`` on a fresh clone of commit 19fec64 whose build folder took run 033's kit,
 synthesis, floorplan, power grid and placement. The inputs of those stages are the same at both commits,
 and the stages are redone only on a change of content, so run 034 rebuilt from the tree stage on. It is
-not a release run, because its build folder did not begin empty. Its global route also ended with no
-overflow.
+not a release run, because its build folder did not begin empty. Its global route ended with no overflow,
+with setup +0.6 ps at SS and hold +4.0 ps at FF after the repair on global-route parasitics, and its
+detailed route with 0 violations.
+
+Equivalence was checked on its routed database (``7_route.odb``) with a configuration that differs from
+``signoff/pce.toml`` only in that database, kept in the run's clone:
+
+.. code-block:: text
+
+   signoff run signoff/eq034.toml --only equiv
+   PASS  equiv        6 of 6 items passed, 40 s
+
+The ECO stage, hold round, finish, views, own checks and the full sign-off of run 034 had not ended when
+this record was written, so the repaired block has no sign-off verdict here.

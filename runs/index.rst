@@ -372,6 +372,17 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - 62,887
      - 9,435
+   * - 034
+     - 19fec64, from the tree stage on run 033's placement
+     - detailed route, 0 violations; equivalence PASS on the routed database; full sign-off not reached in this
+       record
+     - +0.6 (global route)
+     - 0.0
+     - +4.0 (FF, global route)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 
 Records

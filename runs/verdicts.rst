@@ -217,4 +217,4 @@ followed, and its ``--record`` figures stay in the clone. The own checks passed 
 targets (insertion 389 ps, skew 91 ps) and the IR report, which had no drop analysis to read.
 
 Run 034 rebuilds from the tree stage at commit 19fec64 on run 033's placement (runs/033). It is not a
-release run, and its verdict is not in these records.
+release run. Its routed database passed ``--only equiv``, and its full verdict is not in these records.
