@@ -6,6 +6,36 @@ c59ea39 also keeps the refill's staging macro off the steady path. Those commits
 ``pce_directory``, ``pce_hazard``, ``pce_drain`` and ``pce_refill``, so the block is laid out again with
 release 1.2's flow rather than by an ECO on its routed database.
 
+Fault runs
+----------
+
+Each fault has a run of the testbench, which also ends one of the sign-off runs as a phase after a core
+reset. On the RTL before commit 6df2a97 each fails with the line below, and on commit c59ea39 all pass at
+``NUM_BANKS`` 3, 4 and 5 (the fault-3 run fails only at 5 before the repair, as the fault needs ten
+contexts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - failing line on the earlier RTL
+   * - ``short_open``
+     - ``register 008 reads 00000003, expected 00000001``
+   * - ``due_at_close``
+     - ``drain offset 1: stripe f0d0, due as its closing chunk came in, never drained``
+   * - ``read_error_slots``
+     - ``stripe 402c drained with drn_err`` (640 errors, at 5)
+   * - ``enable_burst``
+     - ``the burst in progress when ingress_enable was cleared stopped at beat 33``
+   * - ``abort_draining``
+     - ``register 003 reads 00000008, expected 00000000``
+   * - ``drain_alone``
+     - ``chunk of stripe 0014 took 159 cycles with drn_ready held high and nothing else in flight``
+
+On the earlier RTL 8 of the 12 sign-off runs fail. On c59ea39 the sign-off bench passes with 99.83 % of lines
+and 99.77 % of branches covered, and the mutants give 29 of 30 and 19 of 20 (CI check of commit 97fcbeb).
+
 Trial at commit 6df2a97
 -----------------------
 
