@@ -48,10 +48,12 @@ foreach iterm [$clk_net getITerms] {
         lappend clk_sinks [list free $iterm]
     }
 }
+# a gated register's owner is its gate's name: object handles carry memory addresses, so sorting by them would
+# change the group order, and with it the layout, from one run to the next
 foreach gate $clk_gates {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend clk_sinks [list $gate $iterm]
+            lappend clk_sinks [list [$gate getName] $iterm]
         }
     }
 }
@@ -238,16 +240,17 @@ foreach group $groups {
     } else {
         dict incr copies $owner
         set count [dict get $copies $owner]
-        set old_net [[$owner findITerm GCLK] getNet]
+        set gate [$block findInst $owner]
+        set old_net [[$gate findITerm GCLK] getNet]
         if {$count == 1} {
-            set driver $owner
+            set driver $gate
             $driver swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
             $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             set net $old_net
         } else {
-            set driver [add_cell "[$owner getName]_copy$count" ICGx3_ASAP7_75t_SL $x $y]
+            set driver [add_cell "${owner}_copy$count" ICGx3_ASAP7_75t_SL $x $y]
             foreach pin {ENA SE} {
-                [$driver findITerm $pin] connect [[$owner findITerm $pin] getNet]
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
             set net [add_net "[$old_net getName]_copy$count"]
             [$driver findITerm GCLK] connect $net
@@ -383,10 +386,11 @@ foreach iterm $ft_sinks {
         set net [[$next findITerm Y] getNet]
     }
 }
-set ft_repeaters [lsort -unique $ft_repeaters]
+# by name, for the same reason as the clock groups
+set ft_repeaters [lsort -unique [lmap inst $ft_repeaters {$inst getName}]]
 set cell_count [llength [$block getInsts]]
 if {[llength $ft_repeaters] > 0} {
-    remove_buffers {*}[lmap inst $ft_repeaters {$inst getName}]
+    remove_buffers {*}$ft_repeaters
 }
 if {[llength [$block getInsts]] != $cell_count - [llength $ft_repeaters]} {
     error "remove_buffers took [expr {$cell_count - [llength [$block getInsts]]}] cells, not the [llength $ft_repeaters] feed-through repeaters"

@@ -64,8 +64,9 @@ proc registers_below {net depth} {
 
 set rows {}
 set taps [dict create]
-foreach inst [lsort [lmap inst [$block getInsts] {if {[string match clkbuf_tap_* [$inst getName]]} {set inst} else continue}]] {
-    set tap [$inst getName]
+# by name: object handles carry memory addresses and would order the rows differently in each run
+foreach tap [lsort [lmap inst [$block getInsts] {if {[string match clkbuf_tap_* [$inst getName]]} {$inst getName} else continue}]] {
+    set inst [$block findInst $tap]
     set tap_in [arrival $tap/A]
     set tap_out [arrival $tap/Y]
     dict set taps $tap [list $tap_in $tap_out]
