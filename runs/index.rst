@@ -374,11 +374,32 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 9,435
    * - 034
      - 19fec64, from the tree stage on run 033's placement
-     - detailed route, 0 violations; equivalence PASS on the routed database; full sign-off not reached in this
-       record
+     - detailed route, 0 violations; equivalence PASS on the routed database; started again at its ECO stage
+       and stopped there, so no full sign-off
      - +0.6 (global route)
      - 0.0
      - +4.0 (FF, global route)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - 035
+     - 0d3c918
+     - repaired RTL from an empty build folder to sign-off; SIGNOFF PASS and release bars PASS (release 1.3)
+     - +5.8
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 62,924
+     - 9,438
+   * - 036
+     - 80b401b
+     - as 035 with the clock groups in name order, from an empty build folder; SIGNOFF FAIL on data slew at FF
+       (26 loads of one net) and clock slew at TT (5 ``ring_clk`` pins)
+     - +6.1 (flow)
+     - 0.0
+     - +6.7 (FF, flow)
      - 0
      - 0 (router)
      - not read
@@ -422,4 +443,5 @@ Records
    031_release_attempt
    032_eco1_route
    033_repaired_rtl
+   035_clean_signoff
    verdicts

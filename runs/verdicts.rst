@@ -218,3 +218,28 @@ targets (insertion 389 ps, skew 91 ps) and the IR report, which had no drop anal
 
 Run 034 rebuilds from the tree stage at commit 19fec64 on run 033's placement (runs/033). It is not a
 release run. Its routed database passed ``--only equiv``, and its full verdict is not in these records.
+
+Runs 035 and 036 and release 1.3
+--------------------------------
+
+Run 035 is one ``make signoff`` on a fresh clone of commit 0d3c918 with an empty build folder, in 232 minutes
+beside run 036, followed by ``signoff run signoff/pce.toml --release`` on the same databases (runs/035):
+
+.. code-block:: text
+
+   make signoff    SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release       SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``--record`` figures are ``runs/signoff.csv``. The own checks pass but for the plan's ``clk`` targets
+(insertion 388.7 ps, skew 101.9 ps), which stand in ``signoff/pending``.
+
+Run 036 is one ``make signoff`` on a fresh clone of commit 80b401b, whose tree stage orders its clock groups
+by name, with an empty build folder. It failed on slew, and its ``--release`` run was stopped:
+
+.. code-block:: text
+
+   make signoff    SIGNOFF FAIL pce (not signed off): 26 passed; failed: clocks, electrical; not applicable:
+                   frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed but for the plan's ``clk`` targets (insertion 345.7 ps, skew 89.7 ps). Release 1.3 is
+run 035's commit 0d3c918.
