@@ -7,16 +7,16 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
-Every figure below names the run in ``runs/`` that made it. These notes describe the block of commit 19fec64,
-built by run 034, whose RTL repairs the faults listed in runs/033. Its flow is that of release 1.2 (commit
-1fb76f6, run 029), with the tree stage's scan fix: the RTL built
-with a clock distribution of its own (an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk``
+Every figure below names the run in ``runs/`` that made it. These notes describe release 1.3, commit
+0d3c918, built by run 035 from an empty build folder, whose RTL (commit c59ea39) repairs the faults listed
+in runs/033. Its flow is that of release 1.2 (commit 1fb76f6, run 029) with the tree stage's scan fix: the
+RTL built with a clock distribution of its own (an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk``
 block), then an ECO stage that resizes drivers, splits long data nets with buffers, adds hold delay cells
 and routes every signal net again without any clock edit, and a hold round that swaps cell flavors in
 place. ``make views`` builds its views. The block is 252.018 x 189.000 um, and its views carry the pin
-geometry to the nanometre. The block of run 034 has no sign-off verdict in these notes, and every figure
-below that names no later run is release 1.2's. Release 1.2 passes sign-off at ``pce`` and its release bars, and
-misses the plan's own ``clk`` insertion and skew targets, which are listed in ``signoff/pending``. Release 1.1 (commit
+geometry to the nanometre. Release 1.3 passes sign-off at ``pce`` and its release bars, and misses the plan's
+own ``clk`` insertion and skew targets, which are listed in ``signoff/pending``. Figures that name run 029
+are release 1.2's, with the earlier RTL, and are given where run 035 has none. Release 1.1 (commit
 598da1e, runs 014 and 016) had the tree builder's trees, and release 1.0's views are built from run 008
 (flow commit 083634d), which is not signed off. Figures of earlier runs are named as such.
 
@@ -123,11 +123,12 @@ the other ring nodes with ``ring_clk``. Each clock has its own tree inside the b
 
 Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
 must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
-registers. The figures are from the run 029 sign-off on the routed and extracted block (its clocks check). The
+registers. The figures are from the run 035 sign-off on the routed and extracted block (its clocks check). The
 spread is the largest distance of a port register from the mean, which sign-off holds within 5 % of the period
-at every corner. Run 029 meets that limit on every clock at every corner (``clk`` 24.8 ps at SS against 45.5,
-``ft_clk`` 3.5 ps against 50). Release 1.1 (run 014) had 38.9 ps and 42.8 ps, run 009 missed the limit on
-``clk`` at SS by 1.2 ps, and run 008 at every corner, by up to 21.4 ps.
+at every corner. Run 035 meets that limit on every clock at every corner (``clk`` 35.4 ps at SS against 45.5,
+``ft_clk`` 4.2 ps against 50). Release 1.2 (run 029) had 24.8 ps and 3.5 ps, release 1.1 (run 014) 38.9 ps
+and 42.8 ps, run 009 missed the limit on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by up to
+21.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -140,28 +141,28 @@ at every corner. Run 029 meets that limit on every clock at every corner (``clk`
      - port registers
      - spread at SS (ps)
    * - ``clk``
-     - 308.4
-     - 255.8
-     - 228.9
+     - 308.5
+     - 255.1
+     - 227.7
      - 1,786
-     - 24.8
+     - 35.4
    * - ``ft_clk``
-     - 156.4
-     - 126.0
-     - 110.1
+     - 154.3
+     - 124.2
+     - 108.4
      - 273
-     - 3.5
+     - 4.2
    * - ``ring_clk``
-     - 151.1
-     - 113.4
-     - 94.0
+     - 148.4
+     - 111.6
+     - 92.9
      - 124
-     - 7.0
+     - 9.1
 
-Over all registers at SS the ``clk`` tree arrives from 282.6 to 329.0 ps, ``ft_clk`` from 153.3 to 159.9 ps
-and ``ring_clk`` from 136.1 to 158.1 ps, in the flow's final report of run 029. The SRAMs are clocked from
-282.0 to 308.7 ps, at or ahead of the mean register. The Liberty models time every port against the clock pin, so a top that reads them already
-sees these delays.
+Over all registers at SS the ``clk`` tree arrives from 270.1 to 345.1 ps, ``ft_clk`` from 152.1 to 158.5 ps
+and ``ring_clk`` from 132.6 to 157.6 ps, in the flow's final report of run 035. The SRAMs are clocked from
+272.3 to 312.7 ps, from 36.2 ps ahead of the mean register to 4.2 ps after it. The Liberty models time
+every port against the clock pin, so a top that reads them already sees these delays.
 
 Port budgets
 ------------
@@ -213,8 +214,7 @@ The percentages are of the period of the port's clock, rounded up to a whole pic
 half their chain's period in the functional mode, where they are idle. In the shift mode every port has half
 of the 10 ns shift period outside.
 
-The slacks of the port paths in the sign-off report of run 033 are below. That run's sign-off failed on
-equivalence through one gate input inside the block, on no port path (runs/033).
+The slacks of the port paths in the sign-off report of run 035 are below.
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +224,29 @@ equivalence through one gate input inside the block, on no port path (runs/033).
      - setup slack at SS, in and out (ps)
      - worst hold slack, SS and FF (ps)
    * - ``ing_*``
-     - +109.1, +266.0
-     - +11.7
+     - +92.5, +262.4
+     - +13.3
    * - ``drn_*``
-     - +18.7, +203.3
-     - +22.2
+     - +45.4, +224.8
+     - +18.4
    * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
-     - +34.0, +127.9
-     - +6.6
+     - +5.8, +126.5
+     - +12.4
    * - ``axi_ar*``, ``axi_r*``
-     - +14.8, +206.7
-     - +13.1
+     - +10.8, +210.6
+     - +20.3
    * - ``ft_in_data``, ``ft_out_data``
-     - +226.4, +172.5
-     - +16.6
+     - +246.3, +183.9
+     - +14.9
    * - ``ring_in_*``, ``ring_out_*``
-     - +1712.1, +2176.3
-     - +14.1
+     - +1717.1, +2182.1
+     - +12.3
    * - ``scan_in``, ``scan_out``
-     - +102.8, +15.6
-     - +16.1
+     - +96.8, +46.5
+     - +5.4
    * - every port, shift mode
-     - +4062.1, +4288.9
-     - +6.6
+     - +4067.1, +4319.8
+     - +5.4
 
 The reset pins are asynchronous. Each is bounded by one period of its clock from the pin to the first flop
 of its synchronizer, and none has a hold check.
@@ -446,15 +446,15 @@ own drop to about 4 % on the run 005 layout.
 
 The limit of 3 % static drop per rail holds from the chip's supply down to the cells, and the drops of
 the two levels add. The block's own share, measured from its feed points with ideal supplies there, was
-1.834 % on VDD (12.84 mV) and 1.826 % on VSS (12.79 mV) in the run 029 sign-off at TT
-(``runs/029_ir_report.txt``). That leaves the chip 1.2 % (8.2 mV) per rail from its supply to the feed
-points. The same analysis gave 1.852 % and 1.865 % in run 014, 1.868 % and 1.875 % in run 008, 1.90 % and 1.95 % in run 007 and 1.98 % and
+1.818 % on VDD (12.73 mV) and 1.847 % on VSS (12.93 mV) in the run 035 sign-off at TT
+(``runs/035_ir_report.txt``). That leaves the chip 1.15 % (8.0 mV) per rail from its supply to the feed
+points. The same analysis gave 1.834 % and 1.826 % in run 029, 1.852 % and 1.865 % in run 014, 1.868 % and 1.875 % in run 008, 1.90 % and 1.95 % in run 007 and 1.98 % and
 2.01 % on the run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
 built uses, not a reserved budget, and a later layout must be checked against the chip's share again.
 
-The total power of the workload run at TT was 109.5 mW in the run 029 sign-off, with 72.7 mW in the macros,
-12.1 mW in the clock network, 12.7 mW in registers and 12.1 mW in combinational cells (1.6 mW of leakage
-included); run 014 gave 109.6 mW with 11.0 mW in the clock network, and run 008 109.7 mW. Sign-off takes the macros' power from their Liberty views and from the figures for full access
+The total power of the workload run at TT was 110.4 mW in the run 035 sign-off, with 72.7 mW in the macros,
+12.7 mW in the clock network, 12.5 mW in registers and 12.6 mW in combinational cells (1.6 mW of leakage
+included); run 029 gave 109.5 mW with 12.1 mW in the clock network, run 014 109.6 mW with 11.0 mW in the clock network, and run 008 109.7 mW. Sign-off takes the macros' power from their Liberty views and from the figures for full access
 rate, which are 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and 0.5 mW for the
 ``fakeram_32x46``.
 

@@ -655,6 +655,15 @@ tap or a level breaks the equal stages), and the feed-through move keeps the buf
 setup +16.1 ps at SS and hold +7.8 ps at FF, and is release 1.2. Its ECO report shows no clock edit, and ten
 registers upsized in place on their leaf nets.
 
+The tree stage numbers each tap's group drivers in the order of the groups, and each number sets a driver's
+slot beside its tap. Until commit 80b401b that order came from sorting object handles, which carry memory
+addresses, so each run drew another arrangement from the same placement. Release 1.3 (run 035) is one such
+draw, with ``clk`` insertion 388.7 ps and skew 101.9 ps over every sink, and a mean register at 308.5 ps. The
+name order of commit 80b401b gave run 036 345.7 ps and 89.7 ps, with the mean register at 276.4 ps in the
+final report, but that run failed sign-off on slew (``runs/035_clean_signoff.rst``). The two runs share their placement and differ only in the
+order of the same groups, so the slots of the group drivers beside their taps moved the insertion by about
+40 ps. The slots are not yet chosen by distance to their groups.
+
 Test
 ~~~~
 
@@ -1181,6 +1190,10 @@ planned size. Run 009 reused run 008's routed block and changed only cell flavor
 it too, and its ECO stage added 223 hold delay cells and resized 25 drivers before routing every net again.
 Runs 011 and 014 rebuilt every stage from an empty build folder and came to run 008's counts up to the global
 route; the last column of runs 010 to 014 is the count after the ECO stage.
+
+The repaired RTL of commit c59ea39 (release 1.3, run 035) places 57,066 cells, 18.9 % above the estimate,
+with 61,428 after the clock tree and its repair and 62,924 routed. Its sign-off counts 55,253 synthesized
+cells, against 53,887 for the RTL of commit c57636c in run 029.
 
 ``NUM_BANKS`` stays at 4, with its 11 macros. Nothing was padded or cut to approach the estimate, and
 the outline, frozen from the synthesized area at 47 % utilization, is unchanged by the correction.
