@@ -18,7 +18,7 @@ cd "$(dirname "$0")/.."
 replacements=("${replacements[@]/#$PWD\//}")
 
 counts=(${BENCH_BANKS_COUNTS:-3 5})
-runs=(${BENCH_BANKS_RUNS:-short_open due_at_close read_error_slots enable_burst abort_draining drain_alone})
+runs=(${BENCH_BANKS_RUNS:-short_open due_at_close read_error_slots enable_burst abort_draining drain_alone link_reset_at_ar})
 
 need_tools verilator make g++ python3 timeout
 [ -f $design_json ] || miss "cannot run, $design_json missing"

@@ -99,7 +99,7 @@ scan-shift-unmodeled_run := checks/scan_shift.sh $(CASES)/scan_unmodeled_cell.v
 scan-shift-unmodeled_fault := ^pce-own-scan-shift  no model for cell ICGx9_ASAP7_75t_SL$$
 
 bench-banks_run := checks/bench_banks.sh $(CASES)/hazard_merge_space_pce_hazard.sv
-bench-banks_fault := ^pce-own-bench-banks  1 of 12 runs fail, run read_error_slots at NUM_BANKS 5: .*drn_err
+bench-banks_fault := ^pce-own-bench-banks  1 of 14 runs fail, run read_error_slots at NUM_BANKS 5: .*drn_err
 bench-banks-no-simulator_run := env PATH=$(SELFTEST)/bin checks/bench_banks.sh
 bench-banks-no-simulator_fault := ^pce-own-bench-banks  cannot run. verilator not found
 
