@@ -20,10 +20,10 @@ set figures_routed [eco_figures]
 lassign [swap_rounds] swaps_setup swaps_hold
 set figures_swapped [eco_figures]
 
-# no clock edits
+# clock edits only for clock pin slew
 # the distribution is built and balanced in the tree stage, so this stage leaves every clock net, clock cell and
-# clock pin as routed. In run 027 a clock sink moved here to a nearer tap, whose branch arrived 25.6 ps later at FF,
-# and hold at that gate's registers went from -5.4 to -9.7 ps
+# clock pin as routed, but for registers over the clock pin slew limit (below). In run 027 a clock sink moved here to
+# a nearer tap, whose branch arrived 25.6 ps later at FF, and hold at that gate's registers went from -5.4 to -9.7 ps
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -255,10 +255,10 @@ for {set round 1} {$round <= 2} {incr round} {
 # long resistive nets: buffers halfway to clusters of far loads
 # resizing leaves the nets whose wire, not their driver, is slow. A wire's own delay grows with the square of its
 # length, so the loads of such a net that are over 80 % of their limit are grouped by place into clusters of at most
-# 12, and each cluster moves to a new buffer halfway between the driver and the cluster's centre. The nets are chosen
-# at 85 % of the limit, since the reroute moves slews both ways. Clock nets are left alone, and each buffer is BUFx6f
-# in SLVT. The new nets have no extracted wire in this session, so their slews are read in the second session
-# (flow/eco_timing.tcl)
+# 12, and each cluster moves to a new buffer halfway between the driver and the cluster's centre. A net is chosen
+# when a load is still over 80 % of its limit after sizing, the sizing's own aim, since nothing else repairs it
+# before the reroute. Clock nets are left to the step below, and each buffer is BUFx6f in SLVT. The new nets have no
+# extracted wire in this session, so their slews are read in the second session (flow/eco_timing.tcl)
 proc far_loads {net limit ratio} {
     set far {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -361,7 +361,7 @@ proc beside_macros {dx dy cx cy} {
     return [list $dx $dy]
 }
 set split {}
-set near [nets_near_limit $slew_limit 0.85]
+set near [nets_near_limit $slew_limit 0.8]
 unset_case_analysis [get_ports test_mode]
 set far_by_net [dict create]
 dict for {name limit} $near {
@@ -410,6 +410,78 @@ dict for {name far} $far_by_net {
 }
 puts "long nets split: [llength $split] nets, $index buffers"
 foreach line $split {
+    puts "  $line"
+}
+
+# registers over the clock pin slew limit
+# the limit of 60 ps holds at TT, which this stage does not load. The reading here is the worse of SS and FF, and FF
+# reads these wires slower than TT, since its pins load them more. A register far from its leaf driver has a slew
+# that depends on the route, so registers over 54 ps are moved, in clusters of at most 12, to a buffer halfway to the
+# cluster's centre, as the long data nets above. The buffer takes about as long as the wire that it halves, and the
+# hold repair below times the moved registers. A port register moves too, because its arrival stays about the same
+# and the second session reads the port registers' spread again
+proc leaf_registers {} {
+    set registers [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend registers [$net getName] [$iterm getInst]
+            }
+        }
+    }
+    return $registers
+}
+set clock_slew_limit 60e-12
+set clock_split {}
+set clock_left {}
+set clock_buffers 0
+dict for {name registers} [leaf_registers] {
+    set worst 0.0
+    set points {}
+    foreach inst $registers {
+        set pin [get_pins [$inst getName]/CLK]
+        set slew [clock_pin_slew $pin]
+        if {$slew <= 0.9 * $clock_slew_limit} {
+            continue
+        }
+        set worst [expr {max($worst, $slew)}]
+        lassign [[$inst findITerm CLK] getAvgXY] -> x y
+        lappend points [list $pin $x $y]
+    }
+    set driver [[$block findNet $name] getFirstOutput]
+    if {[llength $points] == 0} {
+        continue
+    }
+    if {$driver eq "NULL"} {
+        lappend clock_left "$name, no driving cell"
+        continue
+    }
+    lassign [$driver getAvgXY] -> dx dy
+    set parts {}
+    foreach cluster [place_clusters $points $dx $dy 12] {
+        lassign $cluster centre pins
+        lassign $centre cx cy
+        lassign [beside_macros $dx $dy $cx $cy] px py
+        set x [ord::dbu_to_microns $px]
+        set y [ord::dbu_to_microns $py]
+        set buffer [insert_buffer -net $name -load_pins $pins -location [list $x $y] \
+                        -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -buffer_name eco_clock_ \
+                        -net_name eco_clock_net_]
+        if {$buffer eq "" || [set inst [sta::sta_to_db_inst $buffer]] eq "NULL"} {
+            error "insert_buffer left no buffer on $name"
+        }
+        [[output_iterm $inst] getNet] setSigType CLOCK
+        lappend parts [format "%d to %s at %.1f %.1f" [llength $pins] [$inst getName] $x $y]
+        incr clock_buffers
+    }
+    lappend clock_split [format "%s, %.1f ps: %s" $name [expr {$worst * 1e12}] [join $parts ", "]]
+}
+puts "clock leaves split: [llength $clock_split], $clock_buffers buffers"
+foreach line [concat $clock_split $clock_left] {
     puts "  $line"
 }
 set figures_sized [eco_figures]
@@ -564,6 +636,10 @@ set lines [list \
     {*}[lmap line $unresolved {string cat "  " $line}] \
     "long nets split by buffers halfway to clusters of far loads [llength $split], buffers $index" \
     {*}[lmap line $split {string cat "  " $line}] \
+    "clock leaves split at their register clock pin slew [llength $clock_split], buffers $clock_buffers" \
+    {*}[lmap line $clock_split {string cat "  " $line}] \
+    "leaves over 54 ps left unsplit [llength $clock_left]" \
+    {*}[lmap line $clock_left {string cat "  " $line}] \
     "cells added by the hold repair $buffers_hold" \
     "cells resized or added [llength $touched]" \
     "global route overflow $overflow" \
