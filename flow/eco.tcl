@@ -417,9 +417,9 @@ foreach line $split {
 # the limit of 60 ps holds at TT, which this stage does not load. The reading here is the worse of SS and FF, and FF
 # reads these wires slower than TT, since its pins load them more. A register far from its leaf driver has a slew
 # that depends on the route, so registers over 54 ps are moved, in clusters of at most 12, to a buffer halfway to the
-# cluster's centre, as the long data nets above. The buffer takes about as long as the wire that it halves, and the
-# hold repair below times the moved registers. A port register moves too, because its arrival stays about the same
-# and the second session reads the port registers' spread again
+# cluster's centre, as the long data nets above. The buffer makes the moved registers later by about its own delay
+# (18 ps at SS, run 037), and the hold repair below times them. A port register moves too, since the limit binds it
+# as well, and the second session reads the port registers' spread from the mean again
 proc leaf_registers {} {
     set registers [dict create]
     foreach net [[ord::get_db_block] getNets] {
