@@ -147,7 +147,9 @@ Second review
      - high
      - A link reset port, asserted at power-on and with the neighbours' resets, clears the link state and
        the core.
-     - bench run link_reset: reads outstanding, then traffic, and the four-state reset simulation
+     - bench run link_reset: reads outstanding, then traffic; its phase link_reset_at_ar: a link reset at
+       the edge after a read address is loaded, then a core reset that must end; and the four-state reset
+       simulation
    * - S4
      - After a core reset alone the host carries on at beat 60, its next beat is read as a header, and
        the next drain sequence is unknown.

@@ -7,18 +7,25 @@ NoC port to the south and the register ring to the north, and it carries the hos
 edge to its south edge through one register stage. The ports and their behaviour are specified in the
 Goshawk-PCE interface, and the floorplan, budgets and derivations in the Goshawk-PCE plan.
 
-Every figure below names the run in ``runs/`` that made it. These notes describe release 1.3, commit
-0d3c918, built by run 035 from an empty build folder, whose RTL (commit c59ea39) repairs the faults listed
-in runs/033. Its flow is that of release 1.2 (commit 1fb76f6, run 029) with the tree stage's scan fix: the
-RTL built with a clock distribution of its own (an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk``
-block), then an ECO stage that resizes drivers, splits long data nets with buffers, adds hold delay cells
-and routes every signal net again without any clock edit, and a hold round that swaps cell flavors in
-place. ``make views`` builds its views. The block is 252.018 x 189.000 um, and its views carry the pin
-geometry to the nanometre. Release 1.3 passes sign-off at ``pce`` and its release bars, and misses the plan's
-own ``clk`` insertion and skew targets, which are listed in ``signoff/pending``. Figures that name run 029
-are release 1.2's, with the earlier RTL, and are given where run 035 has none. Release 1.1 (commit
-598da1e, runs 014 and 016) had the tree builder's trees, and release 1.0's views are built from run 008
-(flow commit 083634d), which is not signed off. Figures of earlier runs are named as such.
+Every figure below names the run in ``runs/`` that made it. These notes describe release 1.4, commit
+d6b27bc, built by run 037. Its RTL is still that of commit c59ea39, which repairs the faults found in run 033.
+Its flow is that of release 1.3 (commit 0d3c918, run 035): the RTL built with a clock distribution of its own
+(an H-tree to 16 taps, clock gates copied by tap, one ``ft_clk`` block), then an ECO stage that resizes
+drivers, splits long data nets with buffers, adds hold delay cells and routes every signal net again, and a
+hold round that swaps cell flavors in place. Release 1.4 adds two changes. The tree stage orders its clock
+groups by instance name (commit 80b401b). The ECO stage also splits every net whose loads stay over 80 % of
+the slew limit after sizing, and it moves the registers of a leaf whose clock pin slew reads over 54 ps at
+SS or FF to a buffer halfway between their leaf driver and their centre. This is the stage's only clock
+edit, and in run 037 it was made on one leaf, where five ring node access registers on ``clk`` were moved to
+one buffer and became 18 ps later at SS. ``make views`` builds the views. The block is 252.018 x 189.000 um with 62,719 cells of
+9,419.4 um2 in run 037, and its views carry the pin geometry to the nanometre.
+
+Release 1.4 passes sign-off at ``pce`` (28 checks passed in run 037), with setup slack +6.2 ps at SS and hold
+slack +7.4 ps at FF and +21.1 ps at SS. It misses the plan's own ``clk`` insertion and skew targets, which
+are listed in ``signoff/pending``. Figures that name run 035 are release 1.3's, with the same RTL, and are
+given where run 037 has none. Release 1.2 (commit 1fb76f6, run 029) had the earlier RTL, release 1.1 (commit
+598da1e, runs 014 and 016) had the tree builder's trees, and release 1.0's views are built from run 008 (flow
+commit 083634d), which is not signed off. Figures of earlier runs are named as such.
 
 Pins
 ----
@@ -123,12 +130,15 @@ the other ring nodes with ``ring_clk``. Each clock has its own tree inside the b
 
 Every port budget counts from the mean clock arrival at the block's port registers, so the chip's clock tree
 must treat each clock pin as a sink with that insertion delay and balance it against the neighbours'
-registers. The figures are from the run 035 sign-off on the routed and extracted block (its clocks check). The
+registers. The figures are from the run 037 sign-off on the routed and extracted block (its clocks check). The
 spread is the largest distance of a port register from the mean, which sign-off holds within 5 % of the period
-at every corner. Run 035 meets that limit on every clock at every corner (``clk`` 35.4 ps at SS against 45.5,
-``ft_clk`` 4.2 ps against 50). Release 1.2 (run 029) had 24.8 ps and 3.5 ps, release 1.1 (run 014) 38.9 ps
-and 42.8 ps, run 009 missed the limit on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by up to
-21.4 ps.
+at every corner. Run 037 meets that limit on every clock at every corner (``clk`` 39.2 ps at SS against 45.5,
+``ft_clk`` 4.3 ps against 50). The farthest ``clk`` port register is ``u_ring_node.access_address[9]_reg``,
+one of the five registers that the ECO stage moved to a buffer of their own. Release 1.3 (run 035) had
+35.4 ps and 4.2 ps, release 1.2 (run 029) 24.8 ps and 3.5 ps, and release 1.1 (run 014) 38.9 ps and 42.8 ps.
+Run 009 missed the limit on ``clk`` at SS by 1.2 ps, and run 008 at every corner, by up to 21.4 ps. The
+``clk`` mean at SS is 31.9 ps earlier than the 308.5 ps of run 035, because the tree stage now orders its
+clock groups by instance name.
 
 .. list-table::
    :header-rows: 1
@@ -141,27 +151,27 @@ and 42.8 ps, run 009 missed the limit on ``clk`` at SS by 1.2 ps, and run 008 at
      - port registers
      - spread at SS (ps)
    * - ``clk``
-     - 308.5
-     - 255.1
-     - 227.7
+     - 276.6
+     - 225.3
+     - 199.0
      - 1,786
-     - 35.4
+     - 39.2
    * - ``ft_clk``
-     - 154.3
-     - 124.2
-     - 108.4
+     - 162.9
+     - 131.9
+     - 115.5
      - 273
-     - 4.2
+     - 4.3
    * - ``ring_clk``
-     - 148.4
-     - 111.6
-     - 92.9
+     - 148.7
+     - 111.7
+     - 92.8
      - 124
-     - 9.1
+     - 8.1
 
-Over all registers at SS the ``clk`` tree arrives from 270.1 to 345.1 ps, ``ft_clk`` from 152.1 to 158.5 ps
-and ``ring_clk`` from 132.6 to 157.6 ps, in the flow's final report of run 035. The SRAMs are clocked from
-272.3 to 312.7 ps, from 36.2 ps ahead of the mean register to 4.2 ps after it. The Liberty models time
+Over all registers at SS the ``clk`` tree arrives from 241.9 to 315.8 ps, ``ft_clk`` from 159.9 to 167.2 ps
+and ``ring_clk`` from 133.9 to 156.8 ps, in the flow's final report of run 037. The SRAMs are clocked from
+243.6 to 279.8 ps, from 33.0 ps ahead of the mean register to 3.2 ps after it. The Liberty models time
 every port against the clock pin, so a top that reads them already sees these delays.
 
 Port budgets
@@ -214,7 +224,10 @@ The percentages are of the period of the port's clock, rounded up to a whole pic
 half their chain's period in the functional mode, where they are idle. In the shift mode every port has half
 of the 10 ns shift period outside.
 
-The slacks of the port paths in the sign-off report of run 035 are below.
+The slacks of the port paths in the sign-off report of run 037 are below. The report lists the worst path of
+each endpoint, so an input's figure is the worst over the endpoints whose worst path starts at that group, and
+an input path into an endpoint whose worst path starts elsewhere is not among them. The output figures cover
+every output.
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +237,29 @@ The slacks of the port paths in the sign-off report of run 035 are below.
      - setup slack at SS, in and out (ps)
      - worst hold slack, SS and FF (ps)
    * - ``ing_*``
-     - +92.5, +262.4
-     - +13.3
+     - +126.1, +258.4
+     - +10.0
    * - ``drn_*``
-     - +45.4, +224.8
-     - +18.4
+     - +33.7, +222.7
+     - +26.8
    * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
-     - +5.8, +126.5
-     - +12.4
+     - +10.1, +126.5
+     - +13.7
    * - ``axi_ar*``, ``axi_r*``
-     - +10.8, +210.6
-     - +20.3
+     - +20.6, +204.1
+     - +16.6
    * - ``ft_in_data``, ``ft_out_data``
-     - +246.3, +183.9
-     - +14.9
+     - +249.0, +183.7
+     - +12.8
    * - ``ring_in_*``, ``ring_out_*``
-     - +1717.1, +2182.1
-     - +12.3
+     - +1718.9, +2172.7
+     - +12.9
    * - ``scan_in``, ``scan_out``
-     - +96.8, +46.5
-     - +5.4
+     - +129.2, +41.9
+     - +12.5
    * - every port, shift mode
-     - +4067.1, +4319.8
-     - +5.4
+     - +4068.9, +4315.2
+     - +10.0
 
 The reset pins are asynchronous. Each is bounded by one period of its clock from the pin to the first flop
 of its synchronizer, and none has a hold check.
@@ -446,17 +459,19 @@ own drop to about 4 % on the run 005 layout.
 
 The limit of 3 % static drop per rail holds from the chip's supply down to the cells, and the drops of
 the two levels add. The block's own share, measured from its feed points with ideal supplies there, was
-1.818 % on VDD (12.73 mV) and 1.847 % on VSS (12.93 mV) in the run 035 sign-off at TT
-(``runs/035_ir_report.txt``). That leaves the chip 1.15 % (8.0 mV) per rail from its supply to the feed
-points. The same analysis gave 1.834 % and 1.826 % in run 029, 1.852 % and 1.865 % in run 014, 1.868 % and 1.875 % in run 008, 1.90 % and 1.95 % in run 007 and 1.98 % and
-2.01 % on the run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
+1.818 % on VDD (12.72 mV) and 1.827 % on VSS (12.79 mV) in the run 037 sign-off at TT
+(``runs/037_ir_report.txt``). That leaves the chip 1.17 % (8.2 mV) per rail from its supply to the feed
+points. The same analysis gave 1.818 % and 1.847 % in run 035, 1.834 % and 1.826 % in run 029, 1.852 % and
+1.865 % in run 014, 1.868 % and 1.875 % in run 008, 1.90 % and 1.95 % in run 007 and 1.98 % and 2.01 % on the
+run 005 layout. The block signs off its own drop against the whole 3 %, so this share is what the block as
 built uses, not a reserved budget, and a later layout must be checked against the chip's share again.
 
-The total power of the workload run at TT was 110.4 mW in the run 035 sign-off, with 72.7 mW in the macros,
-12.7 mW in the clock network, 12.5 mW in registers and 12.6 mW in combinational cells (1.6 mW of leakage
-included); run 029 gave 109.5 mW with 12.1 mW in the clock network, run 014 109.6 mW with 11.0 mW in the clock network, and run 008 109.7 mW. Sign-off takes the macros' power from their Liberty views and from the figures for full access
-rate, which are 4 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256`` and 0.5 mW for the
-``fakeram_32x46``.
+The total power of the workload run at TT was 110.3 mW in the run 037 sign-off, with 72.7 mW in the macros,
+12.7 mW in the clock network, 12.5 mW in registers and 12.4 mW in combinational cells (1.6 mW of leakage
+included). Run 035 gave 110.4 mW, run 029 109.5 mW with 12.1 mW in the clock network, run 014 109.6 mW with
+11.0 mW in the clock network, and run 008 109.7 mW. Sign-off takes the macros' power from their Liberty views
+and from the figures for full access rate, which are 4 mW per ``fakeram_256x128``, 3 mW per
+``fakeram7_64x256`` and 0.5 mW for the ``fakeram_32x46``.
 
 Estimates
 ---------

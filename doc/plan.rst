@@ -653,16 +653,20 @@ gate swaps, the port register moves, the far-sink moves and the splits of clock 
 tap or a level breaks the equal stages), and the feed-through move keeps the buffer on each port's net. Run 029
 (``runs/029_release.rst``), one ``make signoff`` of that flow, signed off with 60,877 cells, 2,194 hold buffers,
 setup +16.1 ps at SS and hold +7.8 ps at FF, and is release 1.2. Its ECO report shows no clock edit, and ten
-registers upsized in place on their leaf nets.
+registers upsized in place on their leaf nets. From commit d6b27bc on, the ECO stage makes one clock edit
+inside a leaf: registers whose clock pin reads over 54 ps at SS or FF move to a buffer halfway between their
+leaf driver and their centre. In run 037 that moved the five far registers of one ring node leaf, 18 ps later
+at SS.
 
 The tree stage numbers each tap's group drivers in the order of the groups, and each number sets a driver's
 slot beside its tap. Until commit 80b401b that order came from sorting object handles, which carry memory
 addresses, so each run drew another arrangement from the same placement. Release 1.3 (run 035) is one such
 draw, with ``clk`` insertion 388.7 ps and skew 101.9 ps over every sink, and a mean register at 308.5 ps. The
 name order of commit 80b401b gave run 036 345.7 ps and 89.7 ps, with the mean register at 276.4 ps in the
-final report, but that run failed sign-off on slew (``runs/035_clean_signoff.rst``). The two runs share their placement and differ only in the
-order of the same groups, so the slots of the group drivers beside their taps moved the insertion by about
-40 ps. The slots are not yet chosen by distance to their groups.
+final report, but that run failed sign-off on slew (``runs/035_clean_signoff.rst``). The two runs share their
+placement and differ only in the order of the same groups, so the slots of the group drivers beside their taps
+moved the insertion by about 40 ps. Release 1.4 (run 037) keeps the name order and signs off with 348.6 ps and
+93.4 ps, and its mean register arrives at 276.6 ps. The slots are not yet chosen by distance to their groups.
 
 Test
 ~~~~
@@ -1191,9 +1195,9 @@ it too, and its ECO stage added 223 hold delay cells and resized 25 drivers befo
 Runs 011 and 014 rebuilt every stage from an empty build folder and came to run 008's counts up to the global
 route; the last column of runs 010 to 014 is the count after the ECO stage.
 
-The repaired RTL of commit c59ea39 (release 1.3, run 035) places 57,066 cells, 18.9 % above the estimate,
-with 61,428 after the clock tree and its repair and 62,924 routed. Its sign-off counts 55,253 synthesized
-cells, against 53,887 for the RTL of commit c57636c in run 029.
+The repaired RTL of commit c59ea39 places 57,066 cells, 18.9 % above the estimate, and its sign-off counts
+55,253 synthesized cells, against 53,887 for the RTL of commit c57636c in run 029. Release 1.3 (run 035) has
+61,428 cells after the clock tree and its repair and 62,924 routed, and release 1.4 (run 037) 62,719 routed.
 
 ``NUM_BANKS`` stays at 4, with its 11 macros. Nothing was padded or cut to approach the estimate, and
 the outline, frozen from the synthesized area at 47 % utilization, is unchanged by the correction.
@@ -1236,6 +1240,12 @@ DRAM and drain back-pressure, checks every drained chunk and every DRAM slot aga
 and measures the throughput figures as the interface specification defines them. Separate scripts run a
 scan shift simulation through every chain, a four-state reset simulation in which no control output is
 unknown after reset, and a spill-rate simulation over two whole stripes in each of 32 streams.
+
+The ``link_reset`` run ends with the phase ``link_reset_at_ar``, in which the link reset reaches the flops at
+the edge after the refill loads a read address. The core reset after it must end by the fourth edge, since a
+link reset drops every AXI transfer and leaves nothing owed. The phase loads that address with ``axi_arvalid``
+low. A load at the edge of an ``axi_arready`` handshake is not tested, because the DRAM model resets at the
+pin, two edges before the design, and so withdraws ``axi_arready`` first.
 
 Two mutants of the sign-off draw survive, and no test that keeps to the interface specification can catch
 them:

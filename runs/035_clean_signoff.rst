@@ -151,8 +151,8 @@ same net was also split by three buffers (31 of its 80 loads); in run 036 its lo
 which the stage picks nets to split, so it was not, and after the reroute they read up to 0.340 ns at FF
 (0.299 ns at SS). The stage's second session swaps the drivers of nets over a limit to SLVT, but this driver
 is SLVT already, so nothing was done, and the flow's final report counted the 26 violations without stopping.
-The clock slew is on the ``ring_clk`` leaf net ``clknet_2_3_0_u_ring_node.access_clk``, one
-``BUFx16f_ASAP7_75t_SL`` driving 7 registers spread over 90 um from north to south (y 94.4 to 184.5 um) in
-both runs. It read 48.7 ps in run 035; why run 036's route of the same leaf reads 16 ps more was not read. Run 036 is not a release, its ``--release`` run was stopped, and
-commit 80b401b has no signed-off layout. The slew repair after the reroute is the next change: a net over
-its limit whose driver has no faster flavor is to be split there and routed again.
+The clock slew is on the ``clk`` leaf net ``clknet_2_3_0_u_ring_node.access_clk`` below the ring node's
+access gate, one ``BUFx16f_ASAP7_75t_SL`` driving 7 registers spread over 90 um from north to south (y 94.4
+to 184.5 um) in both runs. It read 48.7 ps in run 035. Run 036 is not a release, its ``--release`` run was
+stopped, and commit 80b401b has no signed-off layout. Runs 037 and 038 (runs/037) repair both slews in the
+ECO stage, before its reroute.

@@ -396,7 +396,7 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
    * - 036
      - 80b401b
      - as 035 with the clock groups in name order, from an empty build folder; SIGNOFF FAIL on data slew at FF
-       (26 loads of one net) and clock slew at TT (5 ``ring_clk`` pins)
+       (26 loads of one net) and clock slew at TT (5 ``clk`` pins of the ring node)
      - +6.1 (flow)
      - 0.0
      - +6.7 (FF, flow)
@@ -404,6 +404,28 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 0 (router)
      - not read
      - not read
+   * - 037
+     - b96f23c to the detailed route, d6b27bc from the ECO stage
+     - as 036 to the detailed route, then the ECO stage's slew repairs; SIGNOFF PASS and release bars
+       PASS (release 1.4)
+     - +6.2
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0 (router)
+     - 62,719
+     - 9,419
+   * - 038
+     - d6b27bc
+     - from an empty build folder; the same databases as run 037 byte for byte through the hold round;
+       sign-off not read
+     - +6.2 (flow)
+     - 0.0
+     - +7.4 (FF, flow)
+     - 0
+     - 0 (router)
+     - 62,719
+     - 9,419
 
 
 Records
@@ -444,4 +466,5 @@ Records
    032_eco1_route
    033_repaired_rtl
    035_clean_signoff
+   037_eco_slew_repair
    verdicts

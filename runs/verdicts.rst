@@ -243,3 +243,21 @@ by name, with an empty build folder. It failed on slew, and its ``--release`` ru
 
 The own checks passed but for the plan's ``clk`` targets (insertion 345.7 ps, skew 89.7 ps). Release 1.3 is
 run 035's commit 0d3c918.
+
+Runs 037 and 038 and release 1.4
+--------------------------------
+
+Run 037 built the stages up to the detailed route at commit b96f23c from an empty build folder, and ``make
+signoff`` then ran from the ECO stage on at commit d6b27bc in the same folder, in 91 minutes beside run 038,
+followed by ``signoff run signoff/pce.toml --release`` on the same databases (runs/037):
+
+.. code-block:: text
+
+   make signoff    SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release       SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``--record`` figures are ``runs/signoff.csv``. The own checks pass but for the plan's ``clk`` targets
+(insertion 348.6 ps, skew 93.4 ps), which stand in ``signoff/pending``. Release 1.4 is commit d6b27bc.
+
+Run 038 is one ``make signoff`` of commit d6b27bc from an empty build folder. Its databases are run 037's
+byte for byte through the hold round, and its own sign-off verdict is not in these records.
