@@ -157,3 +157,14 @@ refill counts 64 beats owed for the dropped burst, and the phase fails:
 Every earlier run passed that fault. The sign-off bench gives 17 of 17 items, the runs at ``NUM_BANKS`` 3 and 5
 pass with the phase, and the mutants give 29 of 30 and 19 of 20, the same survivors as before. A load at the
 edge of an ``axi_arready`` handshake is not tested (the Goshawk-PCE plan, Verification).
+
+Not done
+--------
+
+* The flow's final report counts slew and capacitance violations but does not stop on them, so only
+  sign-off fails such a layout.
+* The ECO report's "clock pin slew SS ps" is the worse of SS and FF over the clock pins of registers and
+  clock gates, so it shows the clock gate inputs on the tap nets (99.7 ps), which sign-off does not hold to
+  60 ps, and not the worst register (under 45 ps).
+* The ``clk`` port register spread keeps 6.3 ps of margin at SS, taken by the moved access register.
+* The plan's ``clk`` targets are missed (348.6 ps and 93.4 ps against 273 ps and 45 ps).
