@@ -417,11 +417,10 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 9,419
    * - 038
      - d6b27bc
-     - from an empty build folder; the same databases as run 037 byte for byte through the hold round;
-       sign-off not read
-     - +6.2 (flow)
+     - from an empty build folder to sign-off; SIGNOFF PASS, with run 037's databases, GDS and figures
+     - +6.2
      - 0.0
-     - +7.4 (FF, flow)
+     - +7.4 (FF)
      - 0
      - 0 (router)
      - 62,719

@@ -259,5 +259,10 @@ followed by ``signoff run signoff/pce.toml --release`` on the same databases (ru
 Its ``--record`` figures are ``runs/signoff.csv``. The own checks pass but for the plan's ``clk`` targets
 (insertion 348.6 ps, skew 93.4 ps), which stand in ``signoff/pending``. Release 1.4 is commit d6b27bc.
 
-Run 038 is one ``make signoff`` of commit d6b27bc from an empty build folder. Its databases are run 037's
-byte for byte through the hold round, and its own sign-off verdict is not in these records.
+Run 038 is one ``make signoff`` of commit d6b27bc from an empty build folder, in 169 minutes. Its databases
+are run 037's byte for byte through the hold round, its GDS is the same, and its sign-off gave the same
+verdict and figures:
+
+.. code-block:: text
+
+   make signoff    SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
