@@ -140,11 +140,12 @@ threads, beside run 037. Its ``4_place.odb``, ``5_cts.odb``, ``6_grt.odb``, ``7_
 and ``8_hold.odb`` are run 037's byte for byte, and so are its ECO and hold reports. A clean build of
 commit d6b27bc therefore gives run 037's layout, whose stages up to the detailed route were built at commit
 b96f23c. Its ``make signoff`` took 169 minutes, beside run 037 for most of them, and gave the same verdict
-with the same figures, item by item, and the same GDS:
+with the same figures, item by item, and the same GDS. ``--release`` then ran on its databases in 38 minutes:
 
 .. code-block:: text
 
    make signoff    SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release       SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Testbench
 ---------

@@ -417,7 +417,8 @@ that decided something. ``signoff.csv`` holds the main figures of the latest ful
      - 9,419
    * - 038
      - d6b27bc
-     - from an empty build folder to sign-off; SIGNOFF PASS, with run 037's databases, GDS and figures
+     - from an empty build folder to sign-off; SIGNOFF PASS and release bars PASS, with run 037's databases,
+       GDS and figures
      - +6.2
      - 0.0
      - +7.4 (FF)

@@ -261,8 +261,9 @@ Its ``--record`` figures are ``runs/signoff.csv``. The own checks pass but for t
 
 Run 038 is one ``make signoff`` of commit d6b27bc from an empty build folder, in 169 minutes. Its databases
 are run 037's byte for byte through the hold round, its GDS is the same, and its sign-off gave the same
-verdict and figures:
+verdict and figures, and ``--release`` passed on its databases:
 
 .. code-block:: text
 
    make signoff    SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release       SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
